@@ -1,0 +1,83 @@
+{
+  "top": "vlsu",
+  "files": [
+    "rtl/vlsu_pkg.sv",
+    "rtl/vlsu_clock_gate.sv",
+    "rtl/vlsu_sram_64x64.sv",
+    "rtl/bank_in.sv",
+    "rtl/bank_entries.sv",
+    "rtl/bank_alloc.sv",
+    "rtl/bank_sdata.sv",
+    "rtl/bank_cache.sv",
+    "rtl/bank_ret.sv",
+    "rtl/vlsu_bank.sv",
+    "rtl/vlsu_reset_sync.sv",
+    "rtl/vlsu_seqif.sv",
+    "rtl/vlsu_agen.sv",
+    "rtl/vlsu_xbar.sv",
+    "rtl/vlsu_rob.sv",
+    "rtl/vlsu_cmpl.sv",
+    "rtl/vlsu_csr.sv",
+    "rtl/vlsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vlsu_tb",
+    "files": [
+      "model/vlsu_ref_pkg.sv",
+      "tb/vlsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vlsu_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "vlsu_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vlsu/setup.tcl",
+    "sdc": [
+      "constraints/vlsu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gather64_issue_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
