@@ -1,0 +1,113 @@
+Design review
+=============
+
+The architecture was reviewed before design work against concrete cases, and each finding
+below was shown with a failing case and has been fixed in the specification or answered
+with a reason. DR-10 is a later change to the bank's input, found in stalled traffic. Bench
+runs are named by their plusargs. None has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Unit-stride gather of 8-byte elements. Elements 0 to 7 share a line, so two beats
+       send eight elements to bank 0, which takes two a cycle. Element 7 waited in a queue
+       after leaving the address generator and reached completion tracking after eight
+       cycles, against six.
+     - high
+     - The issue queues sit inside vlsu_agen, ahead of the dispatch register, which takes
+       at most two elements per bank a cycle. Latency counts from dispatch (edge 0), and
+       a held element gets a held verdict at edge 4.
+     - +test=dr1_latency (unit-stride, random-index and stalled traffic, PERF_VLAT at most
+       6), to be run
+   * - DR-2
+     - Scatter of 8-byte elements at a 256-byte stride. All elements go to bank 0, word
+       0, each in a separate line, so both slots write different rows of SRAM 0, which has
+       one write port. A returning gather beat k also needs SRAMs 2k and 2k + 1 and cannot
+       be refused.
+     - high
+     - Write ports are decided at allocation from the word index and the registered
+       response valid. The response beat wins, a same-row pair merges with the younger
+       bytes on top, any other loser is held a cycle. Read ports are arbitrated between
+       bank_ret and bank_cache.
+     - +test=dr2_ports (256-byte stride, a scatter meeting a response beat on one SRAM,
+       random indexed scatters, against the reference model), to be run
+   * - DR-3
+     - Indexed gather of 8-byte elements with indices 16, 0 and 8 in slots s to s + 2.
+       All coalesce into one entry whose union mask cannot say which word goes to which
+       slot, and duplicate indices vanish in the mask.
+     - high
+     - bank_ret keeps one record per accepted gather element (entry, offset, width,
+       reorder slot) in arrival order. A full record store holds gathers at the input.
+     - +test=dr3_coalesce (permuted and duplicate indices in one line, every width), to be
+       run
+   * - DR-4
+     - A: a gather counted complete from returns before its last group reached the register
+       file. B: masked elements counted by both vlsu_agen and the reorder buffer. C: a
+       scatter reported done while its line waited for a credit, and its reused tag let a
+       younger scatter to the same bytes pass it.
+     - high
+     - A gather is done at its last retirement, a scatter when every entry holding its
+       elements has been sent. Masked elements are counted once, by vlsu_agen. A tag is
+       reused only after done, and a closed entry counts as another instruction's.
+     - +test=dr4_completion (no done before the last rf transfer, masked patterns, a
+       scatter held without request credits while eight younger operations reuse its tag
+       on the same bytes), to be run
+   * - DR-5
+     - Core reset alone with two beats of a write line and a read in flight. The bank
+       cleared its credits while the cache kept its counts, then took a new beat as the rest
+       of the old line, overran its buffer and answered the old read into a reused entry.
+     - high
+     - rst_n is shared with the cache banks, both ends reset their credit counts to fixed
+       values, no credit is exchanged at reset, and seq_ready stays low until all banks
+       have left reset. Stated in Integration notes.
+     - +test=dr5_core_reset (core reset in mid-traffic with credits outstanding, an access
+       in the first cycle after), to be run. The cache-port model in Protocol models.
+   * - DR-6
+     - A one-cycle cache error pulse on a clk edge between two axi_clk edges is never
+       sampled by an AXI-domain status register. Half of all single-cycle events are lost.
+     - medium
+     - Sticky bits live in the core domain and are read as levels. A clear reaches the core
+       as a two-cycle level and is applied once, and a set wins over a clear.
+     - +test=dr6_status (errors on both phases of axi_clk, in the cycle of a clear), and
+       +test=axi_reset (status kept through an AXI reset), to be run
+   * - DR-7
+     - A 30 um top strip. Two SRAMs side by side block 16.7 um of M1 to M4, leaving about
+       990 tracks on M3 and M5 for about 900 bus wires past the reorder buffer.
+     - high
+     - The strip is 40 um wide and uses M3, M5 and M7 (about 2,100 tracks), and the block is
+       about 150 x 460 um.
+     - top global route with no overflow and its congestion map, to be run
+   * - DR-8
+     - Each of the 1,136 SRAM inputs of a level needs 50 ps of hold at FF. Three BUFx2 on
+       each take about 250 um2, 7.7% of the top's cell area and about 7.9% of a bank's
+       with scan-shift repairs, against 8%.
+     - high
+     - Each SRAM's clock is taken from the register tree ahead of the flops that feed it,
+       about 50 ps at SS. The tap is picked for at least 30 ps at FF.
+     - bank and top clock-tree and route runs with the hold-buffer area and the SRAM input
+       hold slack at FF, to be run
+   * - DR-9
+     - 64 one-byte elements at unit stride lie in one line and one bank, which takes two a
+       cycle, so they need 32 cycles.
+     - medium
+     - None. A bank takes two elements a cycle by requirement, so the 16-cycle target is
+       for gathers spread over the banks, and the one-line case is stated with its figure.
+     - +test=workload (gather64_issue_cycles, goal 16) and +test=dr9_byte_line (the
+       one-line figure, 32 cycles at the bank), to be run
+   * - DR-10
+     - Stalled traffic with the element held in bank_in and the crossbar stalled. Elements
+       queued behind the held one waited without a verdict and broke the six-cycle bound.
+     - high
+     - bank_in has a hold buffer of 10 elements and a registered in_stall that stops the
+       top's dispatch. Everything already in flight gets its first verdict at edge 4, and
+       2 held + 8 in flight fit the buffer. Arrivals' first verdicts take the two verdict
+       slots first, and held elements are accepted only into slots left free.
+     - +test=dr1_latency (stalled traffic), to be run. The compare-and-allocate model in
+       Protocol models.
