@@ -55,7 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=verdict_latency",
+      "+test=line_store_ports",
+      "+test=coalesced_gather",
+      "+test=completion",
+      "+test=core_reset",
+      "+test=error_status",
+      "+test=one_line_gather",
+      "+test=axi_reset",
+      "+test=enable",
+      "+test=address_errors",
+      "+test=axi_errors"
     ],
     "timescale": "1ns/1ps"
   },
