@@ -15,3 +15,32 @@ name = "vlsu_bank"
 lef = "build/vlsu_bank/views/vlsu_bank.lef"
 gds = "build/vlsu_bank/final/vlsu_bank.gds"
 lib = { slow = "build/vlsu_bank/views/vlsu_bank_ss.lib", fast = "build/vlsu_bank/views/vlsu_bank_ff.lib", typical = "build/vlsu_bank/views/vlsu_bank_tt.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vlsu.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/vlsu.scan.sdc"]
+
+# Scan ports carry no data in the functional mode and keep a quarter of the period outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# In shift the tester gets half the period on every port.
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Neighbouring blocks drive through BUFx4, and each output sees about 20 um of wire and a
+# BUFx4 input.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -9,3 +9,21 @@ gds = "build/vlsu_bank/final/vlsu_bank.gds"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vlsu_bank.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/vlsu_bank.scan.sdc"]
+
+# The top takes 65% of the period on every path into or out of the bank, which keeps 35%
+# between pin and register. The top drives through BUFx4 and each output sees about 20 um of
+# wire and a BUFx4 input.
+[[timing.port]]
+name = "*"
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
