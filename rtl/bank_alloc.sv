@@ -1,7 +1,7 @@
 // Compare-and-allocate stage.
-// The two window elements are checked against every entry (line match from bank_in, byte
-// overlap here) and against each other, and each is held, coalesced into its open entry or
-// given a free one, all in one cycle. The same cycle decides the line-store write ports,
+// The two window elements are checked against every entry (line match and byte overlap
+// vectors kept by bank_in) and against each other, and each is held, coalesced into its
+// open entry or given a free one, all in one cycle. The same cycle decides the line-store write ports,
 // the gather records and the closing of entries, and registers the verdicts at the pins.
 // Verdict slots go first to elements that were appended to the FIFO at the last edge,
 // because their held verdict is due now; window elements may only be accepted in the slots
@@ -17,13 +17,13 @@ module bank_alloc
   input  logic [1:0]                            window_valid,
   input  logic                                  window_first,
   input  logic [1:0][ENTRIES-1:0]               window_match,
+  input  logic [1:0][ENTRIES-1:0]               window_overlap,
   input  logic                                  window_same_line,
   input  logic [1:0]                            arrival_valid,
   input  logic [1:0][TAG_W-1:0]                 arrival_itag,
   input  logic [1:0][STAMP_W-1:0]               arrival_stamp,
 
   // entry table
-  input  logic [ENTRIES-1:0][63:0]              entry_mask,
   input  logic [ENTRIES-1:0][TAG_W-1:0]         entry_itag,
   input  logic [ENTRIES-1:0]                    entry_scatter,
   input  logic [ENTRIES-1:0]                    entry_valid,
@@ -42,6 +42,9 @@ module bank_alloc
   output logic [ENTRIES-1:0]                    write_second,
   output logic [1:0][63:0]                      line_mask,
   output logic [ENTRIES-1:0]                    close,
+  output logic [1:0]                            count_write,
+  output logic [1:0]                            count_new,
+  output logic [1:0][ENTRY_W-1:0]               count_index,
 
   // gather records
   output logic [1:0]                            record_write,
@@ -120,27 +123,17 @@ module bank_alloc
   logic [ENTRIES-1:0] own;
   logic [ENTRIES-1:0] other;
   logic [1:0][ENTRIES-1:0] hit;
-  logic [1:0][ENTRIES-1:0] overlap;
   logic [1:0][ENTRIES-1:0] conflict;
   logic [1:0][ENTRIES-1:0] coalesce;
-
-  // The byte overlap ANDs each word of the entry mask with the element's byte mask first and
-  // applies the word select last, so the word decode runs beside the byte terms instead of in
-  // front of them. Everything but the overlap is ready early and folded into one term.
   logic [1:0][ENTRIES-1:0] suspect;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign own[e] = entry_open[e] && entry_itag[e] == window[0].itag;
     assign other[e] = !own[e] && (entry_scatter[e] || window[0].scatter);
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      logic [7:0] word_hit;
-      for (genvar w = 0; w < 8; w++) begin : g_word
-        assign word_hit[w] = |(entry_mask[e][8*w +: 8] & window[s].byte_mask);
-      end
       assign hit[s][e] = entry_valid[e] && window_match[s][e];
       assign suspect[s][e] = hit[s][e] && other[e];
-      assign overlap[s][e] = |(word_hit & word_select[s]);
-      assign conflict[s][e] = suspect[s][e] && overlap[s][e];
+      assign conflict[s][e] = suspect[s][e] && window_overlap[s][e];
       assign coalesce[s][e] = hit[s][e] && own[e];
     end
   end
@@ -288,6 +281,11 @@ module bank_alloc
   assign first_free_line = new_first ? window[0].line : window[1].line;
   assign alloc_line[0] = first_even ? first_free_line : window[1].line;
   assign alloc_line[1] = first_even ? window[1].line : first_free_line;
+
+  // element counts, applied by the entry table one cycle later
+  assign count_write = {accept_second, accept_first};
+  assign count_new = {accept_second && new_second, accept_first && new_first};
+  assign count_index = {index_second, index_first};
 
   // closing by end marker, or all open entries when an element finds no room
   assign close = entry_open & ((own & {ENTRIES{end_first}}) | {ENTRIES{close_all_first || close_all_second}});

@@ -106,7 +106,10 @@ module bank_cache
     response_err <= cache_rsp_err;
   end
 
-  // round-robin pick among closed entries, starting above the last pick
+  // Round-robin pick among closed entries, starting above the last pick. An entry is picked
+  // only from the second cycle it is closed, when its element count has settled.
+  logic [ENTRIES-1:0]    closed_before;
+  logic [ENTRIES-1:0]    settled;
   logic [ENTRIES-1:0]    rotate_mask;
   logic [ENTRY_W:0]      upper_lowest;
   logic [ENTRY_W:0]      all_lowest;
@@ -115,8 +118,9 @@ module bank_cache
   logic                  pick_any;
   logic [ENTRIES-1:0]    rotate_next;
 
-  assign upper_lowest = lowest_index(entry_closed & rotate_mask);
-  assign all_lowest = lowest_index(entry_closed);
+  assign settled = entry_closed & closed_before;
+  assign upper_lowest = lowest_index(settled & rotate_mask);
+  assign all_lowest = lowest_index(settled);
   assign pick_index = upper_lowest[ENTRY_W] ? upper_lowest[ENTRY_W-1:0] : all_lowest[ENTRY_W-1:0];
   assign pick_any = all_lowest[ENTRY_W];
   assign pick = entry_decode(pick_index) & {ENTRIES{pick_any}};
@@ -197,10 +201,12 @@ module bank_cache
     if (!rst_n) begin
       send_valid <= 1'b0;
       send_beat <= 2'd0;
+      closed_before <= '0;
       rotate_mask <= '1;
       credits <= 4'(REQ_CREDITS);
     end else begin
       credits <= credits - {3'b000, issue} + {3'b000, credit_in};
+      closed_before <= entry_closed;
       if (reload) begin
         send_valid <= pick_any;
         send_beat <= 2'd0;

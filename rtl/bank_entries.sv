@@ -20,6 +20,9 @@ module bank_entries
   input  logic [TAG_W-1:0]                    alloc_itag,
   input  logic                                alloc_scatter,
   input  logic [ENTRIES-1:0]                  close,
+  input  logic [1:0]                          count_write,
+  input  logic [1:0]                          count_new,
+  input  logic [1:0][ENTRY_W-1:0]             count_index,
 
   // cache port
   input  logic [ENTRIES-1:0]                  send_start,
@@ -46,6 +49,26 @@ module bank_entries
 
   entry_state_t [ENTRIES-1:0] state;
 
+  // Counts follow the allocation stage one cycle later, from its registered target indices,
+  // so that no adder hangs behind the allocation decision.
+  logic [1:0]                 pending_write;
+  logic [1:0]                 pending_new;
+  logic [1:0][ENTRY_W-1:0]    pending_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_write <= 2'b00;
+      pending_new <= 2'b00;
+    end else begin
+      pending_write <= count_write;
+      pending_new <= count_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_index <= count_index;
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
 
     logic                   line_clk;
@@ -56,6 +79,8 @@ module bank_entries
     logic                   mask_clk;
     logic                   mask_load;
     logic [COUNT_W-1:0]     count_next;
+    logic [1:0]             pending_hit;
+    logic                   count_clear;
     logic [1:0]             count_up;
     logic [1:0]             count_down;
     entry_state_t           state_next;
@@ -96,30 +121,14 @@ module bank_entries
 
     assign entry_mask[e] = mask_value;
 
-    // Element count, up at the allocation stage (open entries) and down at extraction (filled
-    // entries). The sums are formed from the register alone and picked by the late write
-    // strobes, to keep the adders off the allocation path.
-    logic [COUNT_W-1:0]     count_remaining;
-    logic [COUNT_W-1:0]     count_plus_one;
-    logic [COUNT_W-1:0]     count_plus_two;
-
+    // element count, up for open entries and down at extraction for filled ones
+    assign pending_hit[0] = pending_write[0] && pending_index[0] == ENTRY_W'(e);
+    assign pending_hit[1] = pending_write[1] && pending_index[1] == ENTRY_W'(e);
+    assign count_clear = (pending_new[0] && pending_index[0] == ENTRY_W'(e))
+                      || (pending_new[1] && pending_index[1] == ENTRY_W'(e));
+    assign count_up = {1'b0, pending_hit[0]} + {1'b0, pending_hit[1]};
     assign count_down = {1'b0, extract_first[e]} + {1'b0, extract_second[e]};
-    assign count_remaining = entry_count[e] - COUNT_W'(count_down);
-    assign count_plus_one = entry_count[e] + COUNT_W'(1);
-    assign count_plus_two = entry_count[e] + COUNT_W'(2);
-    assign count_up = {write_first[e] && write_second[e], write_first[e] != write_second[e]};
-
-    always_comb begin
-      if (alloc_new[e]) begin
-        count_next = COUNT_W'(count_up);
-      end else if (count_up == 2'd2) begin
-        count_next = count_plus_two;
-      end else if (count_up == 2'd1) begin
-        count_next = count_plus_one;
-      end else begin
-        count_next = count_remaining;
-      end
-    end
+    assign count_next = (count_clear ? '0 : entry_count[e]) + COUNT_W'(count_up) - COUNT_W'(count_down);
 
     always_ff @(posedge clk) begin
       entry_count[e] <= count_next;
@@ -148,7 +157,7 @@ module bank_entries
         if (fill_done[e]) begin
           state_next = ENTRY_FILLED;
         end
-      end else if (count_down != 2'd0 && count_remaining == '0) begin
+      end else if (count_down != 2'd0 && count_next == '0) begin
         state_next = ENTRY_FREE;
       end
     end
@@ -180,6 +189,7 @@ module bank_entries
       if (rst_n) begin
         assert (!alloc_new[e] || state[e] == ENTRY_FREE);
         assert (!(write_first[e] || write_second[e]) || alloc_new[e] || state[e] == ENTRY_OPEN);
+        assert (count_up == 2'd0 || count_down == 2'd0);
         assert (!send_start[e] || state[e] == ENTRY_CLOSED);
         assert (!send_done[e] || state[e] == ENTRY_SENDING);
         assert (!fill_done[e] || state[e] == ENTRY_REQUESTED);

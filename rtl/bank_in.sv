@@ -3,8 +3,9 @@
 // and aligned store data, together with a line-tag match vector against the entry table.
 // The hold buffer is the two-element evaluation window that bank_alloc works on plus a
 // FIFO behind it, so an element that arrives while older ones are held waits in order.
-// FIFO elements carry no match vector: the decode comparators rebuild it as an element
-// moves into the window, and the window's own vectors follow every allocation.
+// FIFO elements carry no match or byte-overlap vectors against the entry table: both are
+// built for the elements about to enter the window, and the window's own vectors follow
+// every allocation and write, so that bank_alloc starts from registered vectors.
 module bank_in
   import vlsu_pkg::*;
 (
@@ -27,17 +28,21 @@ module bank_in
 
   // entry table
   input  logic [ENTRIES-1:0][LINE_TAG_W-1:0]    entry_line,
+  input  logic [ENTRIES-1:0][63:0]              entry_mask,
 
   // allocation results of this cycle
   input  logic [1:0]                            consumed,
   input  logic [ENTRIES-1:0]                    alloc_first,
   input  logic [ENTRIES-1:0]                    alloc_second,
+  input  logic [ENTRIES-1:0]                    write_first,
+  input  logic [ENTRIES-1:0]                    write_second,
 
   // evaluation window
   output bank_element_t [1:0]                   window,
   output logic [1:0]                            window_valid,
   output logic                                  window_first,
   output logic [1:0][ENTRIES-1:0]               window_match,
+  output logic [1:0][ENTRIES-1:0]               window_overlap,
   output logic                                  window_same_line,
 
   // elements appended to the FIFO at the last edge
@@ -112,8 +117,8 @@ module bank_in
   end
 
   // FIFO storage, even and odd slots in two banks
-  logic [HOLD_PTR_W-1:0]   read_ptr;
-  logic [HOLD_PTR_W-1:0]   write_ptr;
+  logic [HOLD_PTR_W:0]     read_ptr;
+  logic [HOLD_PTR_W:0]     write_ptr;
   logic [HOLD_PTR_W:0]     fifo_count;
   bank_element_t [HALF-1:0] fifo_even;
   bank_element_t [HALF-1:0] fifo_odd;
@@ -121,7 +126,9 @@ module bank_in
   bank_element_t           odd_write;
   logic [HOLD_PTR_W-1:0]   write_ptr_next;
 
-  assign write_ptr_next = write_ptr + 1'b1;
+  // the pointers carry a wrap bit, so the count needs no adder of its own
+  assign fifo_count = write_ptr - read_ptr;
+  assign write_ptr_next = write_ptr[HOLD_PTR_W-1:0] + 1'b1;
   assign even_write = write_ptr[0] ? arriving[1] : arriving[0];
   assign odd_write = write_ptr[0] ? arriving[0] : arriving[1];
 
@@ -135,9 +142,9 @@ module bank_in
     bank_element_t even_value;
     bank_element_t odd_value;
 
-    assign even_load = (input_valid[0] && write_ptr == HOLD_PTR_W'(2 * i))
+    assign even_load = (input_valid[0] && write_ptr[HOLD_PTR_W-1:0] == HOLD_PTR_W'(2 * i))
                      || (input_valid[1] && write_ptr_next == HOLD_PTR_W'(2 * i));
-    assign odd_load = (input_valid[0] && write_ptr == HOLD_PTR_W'(2 * i + 1))
+    assign odd_load = (input_valid[0] && write_ptr[HOLD_PTR_W-1:0] == HOLD_PTR_W'(2 * i + 1))
                     || (input_valid[1] && write_ptr_next == HOLD_PTR_W'(2 * i + 1));
 
     vlsu_clock_gate u_even_gate (
@@ -224,6 +231,49 @@ module bank_in
 
   assign window_same_line = window[0].line == window[1].line;
 
+  // byte overlap of two elements, which share a word
+  function automatic logic bytes_meet(input logic [2:0] left_word, input logic [7:0] left_bytes,
+                                      input logic [2:0] right_word, input logic [7:0] right_bytes);
+    return left_word == right_word && (left_bytes & right_bytes) != 8'h00;
+  endfunction
+
+  // Byte overlap vectors of the elements that can enter the window. Entries written at this
+  // edge add the writer's bytes, and a newly allocated entry holds only those.
+  logic [1:0][2:0]         candidate_word;
+  logic [1:0][7:0]         candidate_bytes;
+  logic [1:0][ENTRIES-1:0] table_overlap;
+  logic [1:0][ENTRIES-1:0] candidate_overlap;
+  logic [ENTRIES-1:0]      allocated;
+  logic [ENTRIES-1:0]      second_overlap_moved;
+
+  assign allocated = alloc_first | alloc_second;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_overlap
+    logic meets_first;
+    logic meets_second;
+
+    assign candidate_word[s] = fifo_busy ? fifo_head[s].word : arriving[s].word;
+    assign candidate_bytes[s] = fifo_busy ? fifo_head[s].byte_mask : arriving[s].byte_mask;
+    assign meets_first = bytes_meet(candidate_word[s], candidate_bytes[s], window[0].word, window[0].byte_mask);
+    assign meets_second = bytes_meet(candidate_word[s], candidate_bytes[s], window[1].word, window[1].byte_mask);
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic [7:0] word_hit;
+      for (genvar w = 0; w < 8; w++) begin : g_word
+        assign word_hit[w] = |(entry_mask[e][8*w +: 8] & candidate_bytes[s]);
+      end
+      assign table_overlap[s][e] = |(word_hit & (8'd1 << candidate_word[s]));
+      assign candidate_overlap[s][e] = (table_overlap[s][e] && !allocated[e])
+                                    || (write_first[e] && meets_first)
+                                    || (write_second[e] && meets_second);
+    end
+  end
+
+  // slot 1 moving up sees only slot 0's write, since it was not accepted itself
+  assign second_overlap_moved = (window_overlap[1] & ~allocated)
+                              | (write_first & {ENTRIES{bytes_meet(window[1].word, window[1].byte_mask,
+                                                                   window[0].word, window[0].byte_mask)}});
+
   // window refill
   logic                    keep_first;
   logic                    move_second;
@@ -235,6 +285,7 @@ module bank_in
   bank_element_t [1:0]     window_next;
   logic [1:0]              window_valid_next;
   logic [1:0][ENTRIES-1:0] window_match_next;
+  logic [1:0][ENTRIES-1:0] window_overlap_next;
 
   assign keep_first = window_valid[0] && !consumed[0];
   assign move_second = consumed[0] && window_valid[1] && !consumed[1];
@@ -267,6 +318,10 @@ module bank_in
                          | (first_source[2] || first_source[3] ? candidate_match[0] : '0);
     window_match_next[1] = (second_source[1] ? candidate_match[0] : '0)
                          | (second_source[2] || second_source[3] ? candidate_match[1] : '0);
+    window_overlap_next[0] = (first_source[1] ? second_overlap_moved : '0)
+                           | (first_source[2] || first_source[3] ? candidate_overlap[0] : '0);
+    window_overlap_next[1] = (second_source[1] ? candidate_overlap[0] : '0)
+                           | (second_source[2] || second_source[3] ? candidate_overlap[1] : '0);
   end
 
   always_comb begin
@@ -298,14 +353,17 @@ module bank_in
 
     bank_element_t      element_value;
     logic [ENTRIES-1:0] match_value;
+    logic [ENTRIES-1:0] overlap_value;
 
     always_ff @(posedge window_clk[s]) begin
       element_value <= window_next[s];
       match_value <= window_match_next[s];
+      overlap_value <= window_overlap_next[s];
     end
 
     assign window[s] = element_value;
     assign window_match[s] = match_value;
+    assign window_overlap[s] = overlap_value;
   end
 
   // window control and FIFO registers
@@ -315,15 +373,13 @@ module bank_in
       window_first <= 1'b0;
       read_ptr <= '0;
       write_ptr <= '0;
-      fifo_count <= '0;
       in_stall <= 1'b1;
       arrival_valid <= '0;
     end else begin
       window_valid <= window_valid_next;
       window_first <= load_arrivals;
-      read_ptr <= read_ptr + HOLD_PTR_W'(pop_count);
-      write_ptr <= write_ptr + HOLD_PTR_W'(push_count);
-      fifo_count <= fifo_count + (HOLD_PTR_W + 1)'(push_count) - (HOLD_PTR_W + 1)'(pop_count);
+      read_ptr <= read_ptr + (HOLD_PTR_W + 1)'(pop_count);
+      write_ptr <= write_ptr + (HOLD_PTR_W + 1)'(push_count);
       in_stall <= leftover || fifo_busy;
       arrival_valid <= load_arrivals ? 2'b00 : (input_valid & ~input_end);
     end

@@ -25,6 +25,7 @@ module bank_ret
 
   // line store
   output logic [1:0]                    ret_read,
+  output logic [1:0]                    ret_pending,
   output logic [1:0][2:0]               ret_read_word,
   output logic [1:0][ENTRY_W-1:0]       ret_read_row,
   input  logic [1:0]                    ret_read_grant,
@@ -41,8 +42,8 @@ module bank_ret
   localparam int HALF = RECORDS / 2;
 
   // record store, even and odd records in two banks
-  logic [RECORD_W-1:0]     read_ptr;
-  logic [RECORD_W-1:0]     write_ptr;
+  logic [RECORD_W:0]       read_ptr;
+  logic [RECORD_W:0]       write_ptr;
   logic [RECORD_W:0]       record_count;
   logic [RECORD_W-1:0]     write_ptr_next;
   bank_record_t [HALF-1:0] store_even;
@@ -51,10 +52,12 @@ module bank_ret
   bank_record_t            odd_write;
   logic [1:0]              record_load;
 
+  // the pointers carry a wrap bit, so the count needs no adder of its own
+  assign record_count = write_ptr - read_ptr;
   assign record_room[0] = record_count <= (RECORD_W + 1)'(RECORDS - 1);
   assign record_room[1] = record_count <= (RECORD_W + 1)'(RECORDS - 2);
   assign record_load = record_write & record_room;
-  assign write_ptr_next = write_ptr + 1'b1;
+  assign write_ptr_next = write_ptr[RECORD_W-1:0] + 1'b1;
   assign even_write = write_ptr[0] ? record[1] : record[0];
   assign odd_write = write_ptr[0] ? record[0] : record[1];
 
@@ -68,9 +71,9 @@ module bank_ret
     bank_record_t even_value;
     bank_record_t odd_value;
 
-    assign even_load = (record_load[0] && write_ptr == RECORD_W'(2 * i))
+    assign even_load = (record_load[0] && write_ptr[RECORD_W-1:0] == RECORD_W'(2 * i))
                      || (record_load[1] && write_ptr_next == RECORD_W'(2 * i));
-    assign odd_load = (record_load[0] && write_ptr == RECORD_W'(2 * i + 1))
+    assign odd_load = (record_load[0] && write_ptr[RECORD_W-1:0] == RECORD_W'(2 * i + 1))
                     || (record_load[1] && write_ptr_next == RECORD_W'(2 * i + 1));
 
     vlsu_clock_gate u_even_gate (
@@ -140,10 +143,12 @@ module bank_ret
   logic [1:0]              issue;
   logic [1:0]              pop_count;
 
-  assign ret_read[0] = record_count != '0 && head_filled[0] && credits != 4'd0;
-  assign ret_read[1] = ret_read[0] && record_count >= (RECORD_W + 1)'(2) && head_filled[1]
+  assign ret_read[0] = ret_pending[0] && head_filled[0] && credits != 4'd0;
+  assign ret_read[1] = ret_read[0] && ret_pending[1] && head_filled[1]
                     && credits >= 4'd2
                     && (head[1].word != head[0].word || head[1].entry == head[0].entry);
+  assign ret_pending[0] = record_count != '0;
+  assign ret_pending[1] = record_count >= (RECORD_W + 1)'(2);
   assign ret_read_word[0] = head[0].word;
   assign ret_read_word[1] = head[1].word;
   assign ret_read_row[0] = head[0].entry;
@@ -156,15 +161,12 @@ module bank_ret
       credit_in <= 2'b00;
       read_ptr <= '0;
       write_ptr <= '0;
-      record_count <= '0;
       credits <= 4'(RET_CREDITS);
     end else begin
       credit_in <= ret_credit;
-      read_ptr <= read_ptr + RECORD_W'(pop_count);
-      write_ptr <= write_ptr + RECORD_W'({1'b0, record_push[0]} + {1'b0, record_push[1]});
-      record_count <= record_count + (RECORD_W + 1)'({1'b0, record_push[0]} + {1'b0, record_push[1]})
-                    - (RECORD_W + 1)'(pop_count);
-      credits <= credits - {2'b00, pop_count} + {3'b000, credit_in[0]} + {3'b000, credit_in[1]};
+      read_ptr <= read_ptr + (RECORD_W + 1)'(pop_count);
+      write_ptr <= write_ptr + (RECORD_W + 1)'({1'b0, record_push[0]} + {1'b0, record_push[1]});
+      credits <= credits + {3'b000, credit_in[0]} + {3'b000, credit_in[1]} - {2'b00, pop_count};
     end
   end
 

@@ -29,6 +29,7 @@ module bank_sdata
   input  logic [ENTRY_W-1:0]            cache_read_row,
   output logic                          cache_read_grant,
   input  logic [1:0]                    ret_read,
+  input  logic [1:0]                    ret_pending,
   input  logic [1:0][2:0]               ret_read_word,
   input  logic [1:0][ENTRY_W-1:0]       ret_read_row,
   output logic [1:0]                    ret_read_grant,
@@ -37,12 +38,16 @@ module bank_sdata
   output logic [7:0][63:0]              read_data
 );
 
-  // read arbitration
+  // Read arbitration. When bank_ret has priority, bank_cache yields to any pending head record
+  // on its SRAM pair whether or not that record is ready, because the ready check is too late
+  // in the cycle for the cache grant, which starts the next line.
   logic       cache_first;
+  logic [1:0] pair_match;
   logic [1:0] ret_conflict;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_conflict
-    assign ret_conflict[s] = ret_read[s] && cache_read && ret_read_word[s][2:1] == cache_read_beat;
+    assign pair_match[s] = ret_read_word[s][2:1] == cache_read_beat;
+    assign ret_conflict[s] = ret_read[s] && cache_read && pair_match[s];
   end
 
   always_comb begin
@@ -52,7 +57,7 @@ module bank_sdata
       ret_read_grant[1] = ret_read[1] && ret_read_grant[0] && !ret_conflict[1];
     end else begin
       ret_read_grant = ret_read;
-      cache_read_grant = cache_read && ret_conflict == 2'b00;
+      cache_read_grant = cache_read && (ret_pending & pair_match) == 2'b00;
     end
   end
 

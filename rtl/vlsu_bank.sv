@@ -100,6 +100,7 @@ module vlsu_bank
   logic [1:0]                         window_valid;
   logic                               window_first;
   logic [1:0][ENTRIES-1:0]            window_match;
+  logic [1:0][ENTRIES-1:0]            window_overlap;
   logic                               window_same_line;
   logic [1:0]                         arrival_valid;
   logic [1:0][TAG_W-1:0]              arrival_itag;
@@ -112,6 +113,9 @@ module vlsu_bank
   logic [ENTRIES-1:0]                 write_second;
   logic [1:0][63:0]                   line_mask;
   logic [ENTRIES-1:0]                 close;
+  logic [1:0]                         count_write;
+  logic [1:0]                         count_new;
+  logic [1:0][ENTRY_W-1:0]            count_index;
 
   // records
   logic [1:0]                         record_write;
@@ -132,6 +136,7 @@ module vlsu_bank
   logic [ENTRY_W-1:0]                 cache_read_row;
   logic                               cache_read_grant;
   logic [1:0]                         ret_read;
+  logic [1:0]                         ret_pending;
   logic [1:0][2:0]                    ret_read_word;
   logic [1:0][ENTRY_W-1:0]            ret_read_row;
   logic [1:0]                         ret_read_grant;
@@ -159,13 +164,17 @@ module vlsu_bank
     .in_stamp         (in_stamp),
     .in_stall         (in_stall),
     .entry_line       (entry_line),
+    .entry_mask       (entry_mask),
     .consumed         (consumed),
     .alloc_first      (alloc_first),
     .alloc_second     (alloc_second),
+    .write_first      (write_first),
+    .write_second     (write_second),
     .window           (window),
     .window_valid     (window_valid),
     .window_first     (window_first),
     .window_match     (window_match),
+    .window_overlap   (window_overlap),
     .window_same_line (window_same_line),
     .arrival_valid    (arrival_valid),
     .arrival_itag     (arrival_itag),
@@ -179,11 +188,11 @@ module vlsu_bank
     .window_valid      (window_valid),
     .window_first      (window_first),
     .window_match      (window_match),
+    .window_overlap    (window_overlap),
     .window_same_line  (window_same_line),
     .arrival_valid     (arrival_valid),
     .arrival_itag      (arrival_itag),
     .arrival_stamp     (arrival_stamp),
-    .entry_mask        (entry_mask),
     .entry_itag        (entry_itag),
     .entry_scatter     (entry_scatter),
     .entry_valid       (entry_valid),
@@ -198,6 +207,9 @@ module vlsu_bank
     .write_second      (write_second),
     .line_mask         (line_mask),
     .close             (close),
+    .count_write       (count_write),
+    .count_new         (count_new),
+    .count_index       (count_index),
     .record_write      (record_write),
     .record_push       (record_push),
     .record            (record),
@@ -223,6 +235,9 @@ module vlsu_bank
     .alloc_itag        (window[0].itag),
     .alloc_scatter     (window[0].scatter),
     .close             (close),
+    .count_write       (count_write),
+    .count_new         (count_new),
+    .count_index       (count_index),
     .send_start        (send_start),
     .send_done         (send_done),
     .fill_error        (fill_error),
@@ -258,6 +273,7 @@ module vlsu_bank
     .cache_read_row   (cache_read_row),
     .cache_read_grant (cache_read_grant),
     .ret_read         (ret_read),
+    .ret_pending      (ret_pending),
     .ret_read_word    (ret_read_word),
     .ret_read_row     (ret_read_row),
     .ret_read_grant   (ret_read_grant),
@@ -318,6 +334,7 @@ module vlsu_bank
     .extract_first  (extract_first),
     .extract_second (extract_second),
     .ret_read       (ret_read),
+    .ret_pending    (ret_pending),
     .ret_read_word  (ret_read_word),
     .ret_read_row   (ret_read_row),
     .ret_read_grant (ret_read_grant),

@@ -1,0 +1,122 @@
+# Grotto-VLSU build: synthesis and physical design of the bank partition and the top
+
+.DEFAULT_GOAL := all
+
+-include model/murphi/model.mk
+
+THREADS ?= 8
+BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad
+export FLOW_HOME ?= /opt/orfs/flow
+export QT_QPA_PLATFORM ?= offscreen
+export THREADS
+
+BANK_JSON ?= designs/vlsu_bank.json
+TOP_JSON ?= designs/vlsu.json
+BANK_SDC ?= constraints/vlsu_bank.func.sdc
+TOP_SDC ?= constraints/vlsu.func.sdc
+
+BANK := $(BUILD)/vlsu_bank
+TOP := $(BUILD)/vlsu
+LIBRARY := $(wildcard flow/lib/*.tcl)
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.DELETE_ON_ERROR:
+
+# Each step logs its run time and peak memory beside its output. ABC can
+# hang with a long TMPDIR, so synthesis runs with /tmp.
+run = mkdir -p $(dir $@) $(2)/logs && /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(2)/logs/resources.txt
+
+.PHONY: all synth place views bank-synth bank-floorplan bank-place-global bank-place bank-views \
+	top-synth top-floorplan top-place-global top-place ci-place clean-bank clean-top
+
+all: place
+synth: bank-synth top-synth
+place: bank-place bank-views top-place
+views: bank-views
+
+# Bank partition
+
+bank-synth: $(BANK)/synth/vlsu_bank.v
+bank-floorplan: $(BANK)/floorplan.odb
+bank-place-global: $(BANK)/place_global.odb
+bank-place: $(BANK)/place.odb
+bank-views: $(BANK)/views/vlsu_bank.lef $(BANK)/views/vlsu_bank_ss.lib $(BANK)/views/vlsu_bank_ff.lib $(BANK)/views/vlsu_bank_tt.lib
+
+$(BANK)/synth/vlsu_bank.v: flow/synth.tcl flow/vlsu_bank/setup.tcl flow/lib/kit.tcl $(BANK_JSON) $(call rtl_files,$(BANK_JSON))
+	$(call run,bank synth,$(BANK)) env TMPDIR=/tmp BLOCK=vlsu_bank DESIGN_JSON=$(BANK_JSON) SYNTH_DIR=$(BANK)/synth \
+	  BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) $(YOSYS) -q -l $(BANK)/logs/synth.log -c flow/synth.tcl
+
+$(BANK)/floorplan.odb: $(BANK)/synth/vlsu_bank.v flow/vlsu_bank/floorplan.tcl flow/vlsu_bank/setup.tcl $(LIBRARY) $(BANK_SDC)
+	$(call run,bank floorplan,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/floorplan.tcl > $(BANK)/logs/floorplan.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/floorplan.log; exit 1)
+
+$(BANK)/place_global.odb: $(BANK)/floorplan.odb flow/vlsu_bank/place.tcl
+	$(call run,bank place_global,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=global \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/place.tcl > $(BANK)/logs/place_global.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/place_global.log; exit 1)
+
+$(BANK)/place.odb: $(BANK)/place_global.odb
+	$(call run,bank place,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=detail \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/place.tcl > $(BANK)/logs/place.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/place.log; exit 1)
+
+# Abstract and timing views of the placed bank, one corner a session
+$(BANK)/views/vlsu_bank.lef: $(BANK)/place.odb flow/lib/views.tcl
+	$(call run,bank views lef,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=lef \
+	  $(OPENROAD) -no_splash -exit flow/lib/views.tcl > $(BANK)/logs/views_lef.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/views_lef.log; exit 1)
+
+$(BANK)/views/vlsu_bank_%.lib: $(BANK)/place.odb flow/lib/views.tcl
+	$(call run,bank views $*,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=$* \
+	  $(OPENROAD) -no_splash -exit flow/lib/views.tcl > $(BANK)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/views_$*.log; exit 1)
+
+# Top level, with the bank as a hardened block
+
+top-synth: $(TOP)/synth/vlsu.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place-global: $(TOP)/place_global.odb
+top-place: $(TOP)/place.odb
+
+$(TOP)/synth/vlsu.v: flow/synth.tcl flow/vlsu/setup.tcl flow/lib/kit.tcl $(TOP_JSON) $(call rtl_files,$(TOP_JSON))
+	$(call run,top synth,$(TOP)) env TMPDIR=/tmp BLOCK=vlsu DESIGN_JSON=$(TOP_JSON) SYNTH_DIR=$(TOP)/synth \
+	  BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(YOSYS) -q -l $(TOP)/logs/synth.log -c flow/synth.tcl
+
+$(TOP)/floorplan.odb: $(TOP)/synth/vlsu.v $(BANK)/views/vlsu_bank.lef flow/vlsu/floorplan.tcl flow/vlsu/setup.tcl $(LIBRARY) $(TOP_SDC) \
+	  $(BANK)/views/vlsu_bank_ss.lib $(BANK)/views/vlsu_bank_ff.lib
+	$(call run,top floorplan,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/floorplan.tcl > $(TOP)/logs/floorplan.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/floorplan.log; exit 1)
+
+$(TOP)/place_global.odb: $(TOP)/floorplan.odb flow/vlsu/place.tcl
+	$(call run,top place_global,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=global \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/place.tcl > $(TOP)/logs/place_global.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/place_global.log; exit 1)
+
+$(TOP)/place.odb: $(TOP)/place_global.odb
+	$(call run,top place,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=detail \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/place.tcl > $(TOP)/logs/place.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/place.log; exit 1)
+
+# Tests: the bench, its mutants and the lock at both levels
+TEST_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test test-vlsu_bank test-vlsu
+test: test-vlsu_bank test-vlsu
+
+test-vlsu_bank test-vlsu: test-%:
+	signoff run signoff/$*.toml --only $(TEST_CHECKS) --out $(BUILD)/test/$* -j $(THREADS)
+
+# CI: the bank through global placement. The global step stops on an
+# unconstrained endpoint, a constraint that names nothing, an illegal macro
+# or an unconnected supply.
+ci-place: bank-place-global
+
+clean-bank:
+	rm -rf $(BANK)/synth $(BANK)/*.odb $(BANK)/reports $(BANK)/views $(BANK)/logs
+
+clean-top:
+	rm -rf $(TOP)/synth $(TOP)/*.odb $(TOP)/reports $(TOP)/logs

@@ -1,0 +1,77 @@
+# Yosys synthesis of one level (yosys -c flow/synth.tcl)
+
+yosys -import
+package require json
+
+set block $::env(BLOCK)
+set out_dir $::env(SYNTH_DIR)
+source flow/lib/kit.tcl
+source flow/$block/setup.tcl
+file mkdir $out_dir
+
+# Libraries at the slow corner
+set map_libs [cell_libs SS $synth_vts]
+set kit_libs [cell_libs SS {LVT RVT SLVT}]
+foreach lib $kit_libs {
+  read_liberty -lib $lib
+}
+foreach macro $synth_macros {
+  read_liberty -lib [kit_macro_lib $macro]
+}
+
+# RTL
+set channel [open $::env(DESIGN_JSON)]
+set design [json::json2dict [read $channel]]
+close $channel
+set slang_args [list --top $block --ignore-assertions]
+foreach module $synth_blackboxes {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}[dict get $design files]
+hierarchy -check -top $block
+
+# Generic synthesis, flat
+synth -flatten -top $block -noabc
+opt_clean -purge
+
+# Register names follow the RTL, so that equivalence pairs them by name
+splitnets
+yosys rename -wire t:*DFF*
+
+# Flops: the DFFHQN family alone, since each has a scan twin
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty [seq_lib SS $flop_vt] {*}$dont_use_args
+opt
+
+# Logic, timing-driven toward the core clock, with plain adders
+setundef -zero
+set constraints $out_dir/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell $abc_driver"
+puts $channel "set_load $abc_load_ff"
+close $channel
+set lib_args {}
+foreach lib $map_libs {
+  lappend lib_args -liberty $lib
+}
+abc -D $clock_period_ps -constr $constraints {*}$lib_args {*}$dont_use_args
+splitnets
+opt_clean -purge
+
+# Ties and feed-through buffers
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$feed_buffer
+opt_clean -purge
+
+# Reports and netlist
+set stat_libs {}
+foreach lib [concat $kit_libs [lmap macro $synth_macros {kit_macro_lib $macro}]] {
+  lappend stat_libs -liberty $lib
+}
+tee -o $out_dir/check.rpt check -mapped
+tee -o $out_dir/stat.rpt stat {*}$stat_libs
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$block.v

@@ -1,0 +1,55 @@
+# vlsu settings by stage
+
+set design vlsu
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+set threads $::env(THREADS)
+
+# Views. The bank's come from its own build.
+set bank vlsu_bank
+set bank_dir [expr {[info exists ::env(BANK_DIR)] ? $::env(BANK_DIR) : "build/vlsu_bank"}]
+set corners {SS FF}
+set vts {LVT RVT SLVT}
+set sram fakeregfile_64x64
+set macro_lefs [list [kit_macro_lef $sram] $bank_dir/views/$bank.lef]
+set macro_libs [dict create]
+foreach {corner view} {SS ss FF ff TT tt} {
+  dict set macro_libs $corner [list [kit_macro_lib $sram] $bank_dir/views/${bank}_$view.lib]
+}
+
+# Synthesis: flat, the bank as a black box
+set synth_vts {LVT RVT}
+set flop_vt LVT
+set synth_macros [list $sram]
+set synth_blackboxes [list $bank]
+set clock_period_ps 1111
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set feed_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Floorplan
+set core_margin 2.16
+set strip_width 40.0
+set east_margin 4.0
+set rob_band 16.2
+set bank_channel 10.0
+set pin_layers {M4 M5}
+set halo 1.08
+set tap_distance 25
+set grid_pitch 5.4
+set upper_grid_pitch 21.6
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set cell_padding 1
+set scan_chains 8
+set scan_band 2.0
+
+# Repair and reports
+set slew_margin 10
+set cap_margin 10
+set path_limit_ps -55

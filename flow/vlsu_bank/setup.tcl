@@ -1,0 +1,51 @@
+# vlsu_bank settings by stage
+
+set design vlsu_bank
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+set threads $::env(THREADS)
+
+# Views
+set corners {SS FF}
+set vts {LVT RVT SLVT}
+set sram fakeregfile_64x64
+set macro_lefs [list [kit_macro_lef $sram]]
+set macro_libs [dict create SS [kit_macro_lib $sram] FF [kit_macro_lib $sram] TT [kit_macro_lib $sram]]
+
+# Synthesis
+set synth_vts {LVT RVT}
+set flop_vt LVT
+set synth_macros [list $sram]
+set synth_blackboxes {}
+set clock_period_ps 1111
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set feed_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Floorplan
+set utilization 0.56
+set repair_growth 0.20
+set core_margin 2.16
+set sram_columns 2
+set sram_channel 16.2
+set east_strip 15.12
+set pin_layers {M4 M5}
+set halo_x 1.08
+set halo_y 0.54
+set tap_distance 25
+set grid_pitch 5.4
+
+# Placement
+set place_density 0.62
+set scan_chains 8
+set signal_layers M2-M6
+set clock_layers M4-M6
+set cell_padding 1
+set scan_band 2.0
+
+# Repair and reports
+set slew_margin 10
+set cap_margin 10
+set path_limit_ps -55
