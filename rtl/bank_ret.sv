@@ -26,6 +26,8 @@ module bank_ret
   // line store
   output logic [1:0]                    ret_read,
   output logic [1:0]                    ret_pending,
+  output logic [1:0][2:0]               ret_hint_word,
+  output logic                          ret_hint_stale,
   output logic [1:0][2:0]               ret_read_word,
   output logic [1:0][ENTRY_W-1:0]       ret_read_row,
   input  logic [1:0]                    ret_read_grant,
@@ -141,7 +143,6 @@ module bank_ret
   logic [3:0]              credits;
   logic [1:0]              credit_in;
   logic [1:0]              issue;
-  logic [1:0]              pop_count;
 
   assign ret_read[0] = ret_pending[0] && head_filled[0] && credits != 4'd0;
   assign ret_read[1] = ret_read[0] && ret_pending[1] && head_filled[1]
@@ -154,7 +155,31 @@ module bank_ret
   assign ret_read_row[0] = head[0].entry;
   assign ret_read_row[1] = head[1].entry;
   assign issue = ret_read_grant;
-  assign pop_count = {1'b0, issue[0]} + {1'b0, issue[1]};
+
+  // Pointer and credit sums are formed from the registers alone and only picked by the late
+  // grant and push strobes.
+  logic [3:0]              credits_returned;
+  logic [RECORD_W:0]       read_ptr_next;
+  logic [RECORD_W:0]       write_ptr_step;
+
+  assign credits_returned = credits + {3'b000, credit_in[0]} + {3'b000, credit_in[1]};
+
+  always_comb begin
+    if (issue[1]) begin
+      read_ptr_next = read_ptr + (RECORD_W + 1)'(2);
+    end else if (issue[0]) begin
+      read_ptr_next = read_ptr + (RECORD_W + 1)'(1);
+    end else begin
+      read_ptr_next = read_ptr;
+    end
+    if (record_push[1]) begin
+      write_ptr_step = write_ptr + (RECORD_W + 1)'(2);
+    end else if (record_push[0]) begin
+      write_ptr_step = write_ptr + (RECORD_W + 1)'(1);
+    end else begin
+      write_ptr_step = write_ptr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,9 +189,30 @@ module bank_ret
       credits <= 4'(RET_CREDITS);
     end else begin
       credit_in <= ret_credit;
-      read_ptr <= read_ptr + (RECORD_W + 1)'(pop_count);
-      write_ptr <= write_ptr + (RECORD_W + 1)'({1'b0, record_push[0]} + {1'b0, record_push[1]});
-      credits <= credits + {3'b000, credit_in[0]} + {3'b000, credit_in[1]} - {2'b00, pop_count};
+      read_ptr <= read_ptr_next;
+      write_ptr <= write_ptr_step;
+      if (issue[1]) begin
+        credits <= credits_returned - 4'd2;
+      end else if (issue[0]) begin
+        credits <= credits_returned - 4'd1;
+      end else begin
+        credits <= credits_returned;
+      end
+    end
+  end
+
+  // Head words as of the last edge, for the read arbitration. They are stale whenever the
+  // head could have changed at that edge (a read, or a record written into the first two).
+  always_ff @(posedge clk) begin
+    ret_hint_word[0] <= head[0].word;
+    ret_hint_word[1] <= head[1].word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_hint_stale <= 1'b1;
+    end else begin
+      ret_hint_stale <= issue[0] || (record_push[0] && record_count <= (RECORD_W + 1)'(1));
     end
   end
 

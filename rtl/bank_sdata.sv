@@ -30,6 +30,8 @@ module bank_sdata
   output logic                          cache_read_grant,
   input  logic [1:0]                    ret_read,
   input  logic [1:0]                    ret_pending,
+  input  logic [1:0][2:0]               ret_hint_word,
+  input  logic                          ret_hint_stale,
   input  logic [1:0][2:0]               ret_read_word,
   input  logic [1:0][ENTRY_W-1:0]       ret_read_row,
   output logic [1:0]                    ret_read_grant,
@@ -39,14 +41,17 @@ module bank_sdata
 );
 
   // Read arbitration. When bank_ret has priority, bank_cache yields to any pending head record
-  // on its SRAM pair whether or not that record is ready, because the ready check is too late
-  // in the cycle for the cache grant, which starts the next line.
+  // on its SRAM pair whether or not that record is ready, and to any pending record at all
+  // while the registered head words are stale. The cache grant starts the next line, so it
+  // must not wait for the head read and ready check of this cycle.
   logic       cache_first;
   logic [1:0] pair_match;
+  logic [1:0] hint_match;
   logic [1:0] ret_conflict;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_conflict
     assign pair_match[s] = ret_read_word[s][2:1] == cache_read_beat;
+    assign hint_match[s] = ret_hint_stale || ret_hint_word[s][2:1] == cache_read_beat;
     assign ret_conflict[s] = ret_read[s] && cache_read && pair_match[s];
   end
 
@@ -57,7 +62,7 @@ module bank_sdata
       ret_read_grant[1] = ret_read[1] && ret_read_grant[0] && !ret_conflict[1];
     end else begin
       ret_read_grant = ret_read;
-      cache_read_grant = cache_read && (ret_pending & pair_match) == 2'b00;
+      cache_read_grant = cache_read && (ret_pending & hint_match) == 2'b00;
     end
   end
 
@@ -146,8 +151,9 @@ module bank_sdata
       end
     end
 
+    // the address follows the requests, since only the enable has to wait for the grants
     always_ff @(posedge clk) begin
-      sram_raddr <= cache_hit ? cache_read_row : (ret_hit[0] ? ret_read_row[0] : ret_read_row[1]);
+      sram_raddr <= cache_hit ? cache_read_row : (ret_read_word[0] == 3'(j) ? ret_read_row[0] : ret_read_row[1]);
     end
 
     vlsu_sram_64x64 u_sram (

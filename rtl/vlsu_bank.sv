@@ -137,6 +137,8 @@ module vlsu_bank
   logic                               cache_read_grant;
   logic [1:0]                         ret_read;
   logic [1:0]                         ret_pending;
+  logic [1:0][2:0]                    ret_hint_word;
+  logic                               ret_hint_stale;
   logic [1:0][2:0]                    ret_read_word;
   logic [1:0][ENTRY_W-1:0]            ret_read_row;
   logic [1:0]                         ret_read_grant;
@@ -274,6 +276,8 @@ module vlsu_bank
     .cache_read_grant (cache_read_grant),
     .ret_read         (ret_read),
     .ret_pending      (ret_pending),
+    .ret_hint_word    (ret_hint_word),
+    .ret_hint_stale   (ret_hint_stale),
     .ret_read_word    (ret_read_word),
     .ret_read_row     (ret_read_row),
     .ret_read_grant   (ret_read_grant),
@@ -335,6 +339,8 @@ module vlsu_bank
     .extract_second (extract_second),
     .ret_read       (ret_read),
     .ret_pending    (ret_pending),
+    .ret_hint_word  (ret_hint_word),
+    .ret_hint_stale (ret_hint_stale),
     .ret_read_word  (ret_read_word),
     .ret_read_row   (ret_read_row),
     .ret_read_grant (ret_read_grant),

@@ -63,7 +63,9 @@ taken past placement.
 A fifth run, with the same flow on the latest RTL (40,088 cells and 8,608
 flops at synthesis, ABC's path at 1,104 ps), gave a die of 133.9 x 136.1 um,
 WNS -327.0 ps, TNS -821 ns, 47,893 cells in 7,494 um2 at 55.4% and nine SLVT
-cells, in 115 s, 37 s, 617 s and 221 s for the four steps. Its worst path runs
+cells, in 115 s, 37 s, 617 s and 221 s for the four steps. The early
+sign-off (``--early`` on its global placement) passed lock, placement (taps),
+exceptions, constrained and sdc, and the floorplan check all eight targets. Its worst path runs
 from bit 65 of the window through 26 gates into bank_in's hold-buffer count
 (``u_in.fifo_count[3]``), and the groups into the window itself, the record
 count, the entry states and the byte masks follow within 30 ps.

@@ -1,9 +1,12 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells
 bank-a0-place-1,vlsu_bank,place,-493.0,-1050012.6,-9.3,,,7897,59.0,55319
 bank-a0-place-2,vlsu_bank,place,-482.5,-1084064.6,-9.4,,,7501,55.7,49747
-top-a0-place-1,vlsu,place_global,-521.0,-551196.7,-9.4,,,7636,81.1,44668
 bank-a0-place-3,vlsu_bank,place,-437.0,-1198793.9,-9.4,,,7494,55.3,48195
-top-a0-place-2,vlsu,place_global,-694.1,-703829.9,-9.4,,,8018,81.3,46956
 bank-a0-place-4,vlsu_bank,place,-362.2,-819587.6,-9.5,,,7522,55.1,49120
-top-a0-place-3,vlsu,place,-551.4,-606480.3,-9.5,,,8534,81.9,51258
 bank-a0-place-5,vlsu_bank,place,-327.0,-821137.4,-10.1,,,7494,55.4,47893
+bank-a0-place-6,vlsu_bank,place,-136.3,-106202.4,-9.6,,,7400,54.3,47304
+bank-a0-place-7,vlsu_bank,place,-162.2,-164792.3,-10.3,,,7355,54.4,46166
+top-a0-place-1,vlsu,place_global,-521.0,-551196.7,-9.4,,,7636,81.1,44668
+top-a0-place-2,vlsu,place_global,-694.1,-703829.9,-9.4,,,8018,81.3,46956
+top-a0-place-3,vlsu,place,-551.4,-606480.3,-9.5,,,8534,81.9,51258
+top-a0-place-4,vlsu,place,-524.8,-562273.4,-9.2,,,8530,81.8,51233
