@@ -10,3 +10,4 @@ top-a0-place-1,vlsu,place_global,-521.0,-551196.7,-9.4,,,7636,81.1,44668
 top-a0-place-2,vlsu,place_global,-694.1,-703829.9,-9.4,,,8018,81.3,46956
 top-a0-place-3,vlsu,place,-551.4,-606480.3,-9.5,,,8534,81.9,51258
 top-a0-place-4,vlsu,place,-524.8,-562273.4,-9.2,,,8530,81.8,51233
+top-a0-place-5,vlsu,place,-508.8,-560300.0,-9.2,,,8532,81.8,51282

@@ -10,7 +10,7 @@ order to the register file, eight elements a cycle. The block is built in ASAP7 
 at SS, 0.63 V, 100 C, as two levels: the bank partition `vlsu_bank`, hardened once and
 placed four times, and the top `vlsu`.
 
-<img src="runs/bank-a0-place-4.png" alt="Bank partition after detailed placement" width="280">
+<img src="runs/bank-a0-place-7.png" alt="Bank partition after detailed placement" width="280">
 
 The design is **not signed off**. It is at the trial-netlist stage: the full RTL passes its
 bench, and both levels are placed at 900 MHz, but placed timing misses the clock by
@@ -18,26 +18,26 @@ hundreds of picoseconds and no level has been routed.
 
 ## Targets and results
 
-Bench and mutant figures come from commit 1a9aa20. Placement figures come from the runs
-named, which used the RTL of that day between commits 43e1705 and 1a9aa20 (see each run
-record in `runs/`). Figures that rest on the typical-only SRAM model are estimates.
+Bench, coverage and mutant figures come from commit 1a9aa20 (bench and mutants again on
+7a28543, in CI). Placement figures come from the runs named, each on the RTL revision its
+record in `runs/` describes; the latest bank revision is not placed yet. Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, bank, after placement | WNS within -55 ps now, 0 at sign-off | -327 ps (estimate) | bank-a0-place-5 |
-| Setup at SS, top, after placement | WNS within -55 ps now, 0 at sign-off | -551 ps (estimate) | top-a0-place-3 |
-| Bank cells | 26,000 planned | 40,088 at synthesis, 47,893 placed (ENTRIES 32) | bank-a0-place-5 |
-| Top cells | 19,000 planned | 40,913 at synthesis, 51,258 placed | top-a0-place-3 |
-| Bank utilization | 56% | 55.4% | bank-a0-place-5 |
-| Bank outline | near-square | 135.2 x 136.1 um | top-a0-place-3 |
-| Channels between banks | at most 10 um | 8.64 um | top-a0-place-3 |
-| SLVT share | at most 28% of cells a level | 0.02% bank, 0.09% top | bank-a0-place-5, top-a0-place-3 |
+| Setup at SS, bank, after placement | WNS within -55 ps now, 0 at sign-off | -162 ps (estimate) | bank-a0-place-7 |
+| Setup at SS, top, after placement | WNS within -55 ps now, 0 at sign-off | -509 ps (estimate) | top-a0-place-5 |
+| Bank cells | 26,000 planned | 41,034 at synthesis, 46,166 placed (ENTRIES 32) | bank-a0-place-7 |
+| Top cells | 19,000 planned | 40,913 at synthesis, 51,282 placed | top-a0-place-5 |
+| Bank utilization | 56% | 54.4% | bank-a0-place-7 |
+| Bank outline | near-square | 134.4 x 136.1 um die | bank-a0-place-7 |
+| Channels between banks | at most 10 um | 8.64 um | top-a0-place-5 |
+| SLVT share | at most 28% of cells a level | 0.05% bank, 0.07% top | bank-a0-place-7, top-a0-place-5 |
 | 64-element gather issue | 16 cycles | 16 | bench, workload run |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | bench, workload run |
 | 64-element retire | 8 cycles | 8 | bench, workload run |
 | One-line byte gather | at most 32 cycles | 27 | bench, one_line_gather run |
 | Line and branch coverage | 90% each | 99.8% of lines, 99.7% of branches | signoff coverage, top |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; bank 26 of 30 and 18 of 20 | CI, both levels |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 (1a9aa20); bank 27 of 30 and 18 of 20 (7a28543) | CI, both levels |
 | Hold, skew, IR drop, hold-buffer area, DRC, LVS | see the specification | not run | none yet |
 
 ## Status
@@ -55,21 +55,22 @@ Closed:
   with scan at both levels, the floorplan and scan check, and CI.
 
 Open:
-- Placed timing: -327 ps in the bank (compare-and-allocate into the entry table, and the
-  send selection of bank_cache) and -551 ps at the top (the reorder buffer's return
-  arbitration and the 32-bit address adder halves). The RTL must be restructured further.
+- Placed timing: -162 ps in the bank (the allocation window's overlap terms and the record
+  read pointer into the entry states and SRAM addresses) and -509 ps at the top (the
+  reorder buffer's return arbitration and the 32-bit address adder halves). The RTL must be
+  restructured further.
 - Size: both levels are well above the plan's cell counts (listed in `signoff/pending`).
   ENTRIES is still 32; it is to be set to 24, the nearest to 26,000 within its range.
-- The top die came out at 184.9 x 574.6 um against the plan's 150 x 460 um, since both
-  levels are larger than planned.
+- The top die came out at 184.0 x 574.6 um against the plan's 150 x 460 um, since both
+  levels are larger than planned, and the 40 um strip holds the top's 51,000 cells at about
+  82% of its area, so it must widen before routing.
 - `cache_req_tag[5]` is constant while ENTRIES is at most 32, so the bank's view has no arc
   on it and the top's early sign-off reports the four cache tag bits as unconstrained.
 - Clock trees, routing, GDS, the bank's routed views, the full `signoff run` at both levels,
   gate-level simulation, the scan-shift simulation, the four-state simulation, flat
   timing, the B0 ECO and RTL freeze: none has been run.
 - Mutant survivors, each to be answered by a better test: at the top the reorder buffer's
-  round-robin pointer (performance only); in the bank an entry-table mask bit, a reset term
-  of bank_cache, bit 6 of an entry's element count (a 64-element one-line scatter would show
+  round-robin pointer (performance only); in the bank a reset term of bank_cache, bit 6 of an entry's element count (a 64-element one-line scatter would show
   it), an overlap term of bank_in, bank_sdata's cache_first and bank_cache's read select.
 - The floorplan check counts the top's supply pins on M9 as signal pins; it is run on the
   bank only in CI.
