@@ -37,7 +37,7 @@ record in `runs/` describes; the latest bank revision is not placed yet. Figures
 | 64-element retire | 8 cycles | 8 | bench, workload run |
 | One-line byte gather | at most 32 cycles | 27 | bench, one_line_gather run |
 | Line and branch coverage | 90% each | 99.8% of lines, 99.7% of branches | signoff coverage, top |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 (1a9aa20); bank 27 of 30 and 18 of 20 (7a28543) | CI, both levels |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, bank 27 of 30 and 18 of 20 (7a28543) | CI, both levels |
 | Hold, skew, IR drop, hold-buffer area, DRC, LVS | see the specification | not run | none yet |
 
 ## Status
@@ -64,14 +64,14 @@ Open:
 - The top die came out at 184.0 x 574.6 um against the plan's 150 x 460 um, since both
   levels are larger than planned, and the 40 um strip holds the top's 51,000 cells at about
   82% of its area, so it must widen before routing.
-- `cache_req_tag[5]` is constant while ENTRIES is at most 32, so the bank's view has no arc
-  on it and the top's early sign-off reports the four cache tag bits as unconstrained.
 - Clock trees, routing, GDS, the bank's routed views, the full `signoff run` at both levels,
   gate-level simulation, the scan-shift simulation, the four-state simulation, flat
   timing, the B0 ECO and RTL freeze: none has been run.
-- Mutant survivors, each to be answered by a better test: at the top the reorder buffer's
-  round-robin pointer (performance only); in the bank a reset term of bank_cache, bit 6 of an entry's element count (a 64-element one-line scatter would show
-  it), an overlap term of bank_in, bank_sdata's cache_first and bank_cache's read select.
+- Mutant survivors, each to be answered by a better test: a reset term of bank_cache, bit 6
+  of an entry's element count (a 64-element one-line scatter would show it), an overlap
+  term of bank_in, bank_sdata's cache_first, bank_cache's read select, and in the draw over
+  all modules a line-store read hit of bank_sdata and the reorder buffer's round-robin
+  pointer (performance only).
 - The floorplan check counts the top's supply pins on M9 as signal pins; it is run on the
   bank only in CI.
 - Make rebuilds by file dates; a stage is not yet skipped when only its inputs' dates change.
