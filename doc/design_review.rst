@@ -24,8 +24,8 @@ runs are named by their plusargs. None has run yet.
      - The issue queues sit inside vlsu_agen, ahead of the dispatch register, which takes
        at most two elements per bank a cycle. Latency counts from dispatch (edge 0), and
        a held element gets a held verdict at edge 4.
-     - +test=dr1_latency (unit-stride, random-index and stalled traffic, PERF_VLAT at most
-       6), to be run
+     - +test=verdict_latency (unit-stride, random-index and stalled traffic, PERF_VLAT at most
+       6), passes on commit 7a28543
    * - DR-2
      - Scatter of 8-byte elements at a 256-byte stride. All elements go to bank 0, word
        0, each in a separate line, so both slots write different rows of SRAM 0, which has
@@ -36,8 +36,8 @@ runs are named by their plusargs. None has run yet.
        response valid. The response beat wins, a same-row pair merges with the younger
        bytes on top, any other loser is held a cycle. Read ports are arbitrated between
        bank_ret and bank_cache.
-     - +test=dr2_ports (256-byte stride, a scatter meeting a response beat on one SRAM,
-       random indexed scatters, against the reference model), to be run
+     - +test=line_store_ports (256-byte stride, a scatter meeting a response beat on one SRAM,
+       random indexed scatters, against the reference model), passes on commit 7a28543
    * - DR-3
      - Indexed gather of 8-byte elements with indices 16, 0 and 8 in slots s to s + 2.
        All coalesce into one entry whose union mask cannot say which word goes to which
@@ -45,8 +45,7 @@ runs are named by their plusargs. None has run yet.
      - high
      - bank_ret keeps one record per accepted gather element (entry, offset, width,
        reorder slot) in arrival order. A full record store holds gathers at the input.
-     - +test=dr3_coalesce (permuted and duplicate indices in one line, every width), to be
-       run
+     - +test=coalesced_gather (permuted and duplicate indices in one line, every width), passes on commit 7a28543
    * - DR-4
      - A: a gather counted complete from returns before its last group reached the register
        file. B: masked elements counted by both vlsu_agen and the reorder buffer. C: a
@@ -56,9 +55,9 @@ runs are named by their plusargs. None has run yet.
      - A gather is done at its last retirement, a scatter when every entry holding its
        elements has been sent. Masked elements are counted once, by vlsu_agen. A tag is
        reused only after done, and a closed entry counts as another instruction's.
-     - +test=dr4_completion (no done before the last rf transfer, masked patterns, a
+     - +test=completion (no done before the last rf transfer, masked patterns, a
        scatter held without request credits while eight younger operations reuse its tag
-       on the same bytes), to be run
+       on the same bytes), passes on commit 7a28543
    * - DR-5
      - Core reset alone with two beats of a write line and a read in flight. The bank
        cleared its credits while the cache kept its counts, then took a new beat as the rest
@@ -67,16 +66,16 @@ runs are named by their plusargs. None has run yet.
      - rst_n is shared with the cache banks, both ends reset their credit counts to fixed
        values, no credit is exchanged at reset, and seq_ready stays low until all banks
        have left reset. Stated in Integration notes.
-     - +test=dr5_core_reset (core reset in mid-traffic with credits outstanding, an access
-       in the first cycle after), to be run. The cache-port model in Protocol models.
+     - +test=core_reset (core reset in mid-traffic with credits outstanding, an access
+       in the first cycle after), passes on commit 7a28543. The cache-port model in Protocol models.
    * - DR-6
      - A one-cycle cache error pulse on a clk edge between two axi_clk edges is never
        sampled by an AXI-domain status register. Half of all single-cycle events are lost.
      - medium
      - Sticky bits live in the core domain and are read as levels. A clear reaches the core
        as a two-cycle level and is applied once, and a set wins over a clear.
-     - +test=dr6_status (errors on both phases of axi_clk, in the cycle of a clear), and
-       +test=axi_reset (status kept through an AXI reset), to be run
+     - +test=error_status (errors on both phases of axi_clk, in the cycle of a clear), and
+       +test=axi_reset (status kept through an AXI reset), both pass on commit 7a28543
    * - DR-7
      - A 30 um top strip. Two SRAMs side by side block 16.7 um of M1 to M4, leaving about
        990 tracks on M3 and M5 for about 900 bus wires past the reorder buffer.
@@ -99,8 +98,8 @@ runs are named by their plusargs. None has run yet.
      - medium
      - None. A bank takes two elements a cycle by requirement, so the 16-cycle target is
        for gathers spread over the banks, and the one-line case is stated with its figure.
-     - +test=workload (gather64_issue_cycles, goal 16) and +test=dr9_byte_line (the
-       one-line figure, 32 cycles at the bank), to be run
+     - +test=workload (gather64_issue_cycles, goal 16) and +test=one_line_gather (the
+       one-line figure, at most 32 cycles; 27 measured), both pass on commit 7a28543
    * - DR-10
      - Stalled traffic with the element held in bank_in and the crossbar stalled. Elements
        queued behind the held one waited without a verdict and broke the six-cycle bound.
@@ -109,5 +108,5 @@ runs are named by their plusargs. None has run yet.
        top's dispatch. Everything already in flight gets its first verdict at edge 4, and
        2 held + 8 in flight fit the buffer. Arrivals' first verdicts take the two verdict
        slots first, and held elements are accepted only into slots left free.
-     - +test=dr1_latency (stalled traffic), to be run. The compare-and-allocate model in
+     - +test=verdict_latency (stalled traffic), passes on commit 7a28543. The compare-and-allocate model in
        Protocol models.
