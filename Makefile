@@ -102,7 +102,7 @@ $(TOP)/place.odb: $(TOP)/place_global.odb
 	  || (tail -20 $(TOP)/logs/place.log; exit 1)
 
 # Tests: the bench, its mutants and the lock at both levels
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-vlsu_bank test-vlsu
 test: test-vlsu_bank test-vlsu

@@ -83,15 +83,20 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Resets. rst_n and axi_rst_n are asserted asynchronously and reach only their two-flop
-# synchronizers, west and north.
+# Resets. rst_n and axi_rst_n are asynchronous inputs and reach only the first flop of
+# their two-flop synchronizers, west and north.
 
-# Assertion must reach the core synchronizer within one clk period.
+# The input delays give each reset a clock, without which the timer counts the
+# synchronizer's first flop as unconstrained. The maximum delay sets the bound.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
+
+# Either edge must reach the core synchronizer within one clk period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# Release is retimed by the synchronizer, so the removal check is not needed.
+# The synchronizer retimes both edges, so the input has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# Assertion must reach the AXI synchronizer within one axi_clk period.
+# Either edge must reach the AXI synchronizer within one axi_clk period.
 set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
-# Release is retimed by the synchronizer, so the removal check is not needed.
+# The synchronizer retimes both edges, so the input has no hold check.
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -542,7 +542,7 @@ Clocks, resets and scan
      - in
      - 1
      - async
-     - core-domain reset, active low, asserted asynchronously
+     - core-domain reset, active low, sampled by clk
    * - axi_clk
      - in
      - 1
@@ -552,7 +552,7 @@ Clocks, resets and scan
      - in
      - 1
      - async
-     - AXI-domain reset, active low, asserted asynchronously
+     - AXI-domain reset, active low, sampled by axi_clk
    * - scan_en
      - in
      - 1
@@ -574,13 +574,16 @@ Each chain runs through the top's segment and then through banks 0 to 3 in serie
 Resets
 ~~~~~~
 
-Each reset is released through a two-flop synchronizer. No port takes a transfer while the
-logic behind it is in reset.
+Each reset input is sampled by a two-flop synchronizer in its own clock domain, so that
+the logic enters and leaves reset on a clock edge. Both clocks must run while a reset is
+held. No port takes a transfer while the logic behind it is in reset.
 
-A core reset (rst_n low) drops everything in flight and keeps the configuration. Each
-core-domain output reaches its reset value by the third rising edge of clk after rst_n
-falls, the cache ports last because they come from the banks. While the core domain is in
-reset:
+A core reset (rst_n low) drops everything in flight and keeps the configuration. Counting
+the first rising edge of clk that samples rst_n low as edge 1, the top's registers are reset
+at edge 3 and the banks' at edge 5. Each core-domain output therefore reaches its reset
+value by edge 3, and the cache ports by edge 5, because they come from the banks. A
+transfer taken before the reset reaches the logic behind its port is dropped with the
+rest of the traffic in flight. While the core domain is in reset:
 
 * seq_ready, seq_ordered, seq_done, seq_done_err and rf_valid are 0.
 * cacheN_req_valid and cacheN_rsp_credit are 0, and cacheN_req_credit and the response
@@ -598,7 +601,8 @@ interface allow, and a testbench must wait for seq_ready rather than count cycle
 block then holds 8 request credits on each cache port and expects the cache to hold 4
 response credits.
 
-An AXI reset (axi_rst_n low) returns CTRL to 0x00000001. While the AXI domain is in reset,
+An AXI reset (axi_rst_n low) returns CTRL to 0x00000001 at the third rising edge of axi_clk
+that samples axi_rst_n low. While the AXI domain is in reset,
 s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid are 0, and a
 transfer in progress is abandoned. A write whose response had not been given may or may
 not have taken effect. The core domain carries on. Operations in flight are unaffected,

@@ -65,8 +65,8 @@ Units
        returned lines, and the return port to the top.
 
 The sizes are constants of the package ``vlsu_pkg``: four banks, two slots a bank, four
-lanes, 64 elements at most, eight tags, 512 reorder slots, ENTRIES = 32 (24 to 48 allowed
-after trial synthesis), RECORDS = 64, HOLD_DEPTH = 10, QUEUE_DEPTH = 8, and the credit
+lanes, 64 elements at most, eight tags, 512 reorder slots, ENTRIES = 24 (set after trial
+synthesis, from the 24 to 48 allowed), RECORDS = 64, HOLD_DEPTH = 10, QUEUE_DEPTH = 8, and the credit
 counts given in Interface.
 
 Normal operation
@@ -376,11 +376,18 @@ A write-1-to-clear or a counter clear goes to the core as a level one axi_clk cy
 clk cycles) long, and the core applies it once, in the first clk cycle of the level. An
 error that sets a bit in either clk cycle of the level is therefore kept.
 
-rst_n resets the core domain and axi_rst_n the AXI domain. Each is asserted
-asynchronously and released through a two-flop synchronizer (vlsu_reset_sync, whose flops
-have asynchronous resets and stay out of scan). All other registers have a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one. The synchronized core reset
-reaches each bank through one register at the top and another at the bank's rst_n pin.
+rst_n resets the core domain and axi_rst_n the AXI domain. Each input is sampled as data by
+a two-flop synchronizer in its own clock domain (vlsu_reset_sync, whose plain flops stay
+out of scan), so both the assertion and the release of the reset reach the registers on a
+clock edge. All other registers have a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. The synchronized core reset reaches each bank through one register at the
+top and another at the bank's rst_n pin.
+
+We do not assert the reset asynchronously. A reset that falls at an arbitrary point of the
+cycle would reach some synchronous-reset registers before the next edge and others after
+it, so that, for example, rf_valid could stay 1 for a cycle while the lane mask beside it is
+already cleared. The two clocks must therefore run while a reset is held, for at least the
+five clk cycles that it takes to reach the banks.
 What each reset does to traffic at the ports is given in Interface.
 
 Clock gates are vlsu_clock_gate (ICGx1 with scan_en on its test enable). One gate serves
@@ -416,6 +423,15 @@ chains are stitched in placement order, eight in each bank and eight in the top'
 segment. At the top each chain runs through the top's segment and then through banks 0 to
 3 in series. Scan ports are declared in the RTL of both levels so that the bank's LEF and
 RTL agree.
+
+A chain never passes directly between the two clocks. In shift, clk and axi_clk enter
+through their own ports with no skew bound between them, so a clk flop that feeds the scan
+input of an axi_clk flop arriving 50 ps later would capture the new bit instead of the old
+one, and a slower shift clock would not help. The top's axi_clk flops, which are those of
+vlsu_csr, therefore form the top segment of chain 7 alone, and a lock-up latch (DLLx1, open
+while axi_clk is low) passes that segment's last bit on to the clk flops of bank 0. The
+other seven top segments hold clk flops only. The reset synchronizers stay out of the
+chains.
 
 Memories
 --------
@@ -581,7 +597,7 @@ The period is 1,111 ps at SS. Taking away 30 ps of setup uncertainty and the 5% 
 leaves about 1,081 / 1.05 = 1,030 ps for a register-to-register path. A DFFHQN flop takes
 about 90 ps from clock to output and 25 ps of setup at typical loads in the SS Liberty, so
 about 900 ps remain for logic and wire. The critical path is the bank's
-compare-and-allocate, which compares two slots against 32 entries and each other, picks the
+compare-and-allocate, which compares two slots against 24 entries and each other, picks the
 outcome and the free entry, and decides the write ports. Its depth is to be measured at
 trial synthesis.
 

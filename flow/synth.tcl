@@ -30,8 +30,10 @@ foreach module $synth_blackboxes {
 read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $block
 
-# Generic synthesis, flat
-synth -flatten -top $block -noabc
+# Generic synthesis, flat, with Kogge-Stone carry trees in place of the
+# default Brent-Kung ones, which have nearly twice the depth
+synth -flatten -top $block -noabc -extra-map +/choices/kogge-stone.v
+chformal -remove
 opt_clean -purge
 
 # Register names follow the RTL, so that equivalence pairs them by name
@@ -46,7 +48,7 @@ foreach pattern $dont_use_cells {
 dfflibmap -liberty [seq_lib SS $flop_vt] {*}$dont_use_args
 opt
 
-# Logic, timing-driven toward the core clock, with plain adders
+# Logic, timing-driven toward the register-to-register logic budget
 setundef -zero
 set constraints $out_dir/abc.constr
 set channel [open $constraints w]
@@ -57,7 +59,7 @@ set lib_args {}
 foreach lib $map_libs {
   lappend lib_args -liberty $lib
 }
-abc -D $clock_period_ps -constr $constraints {*}$lib_args {*}$dont_use_args
+abc -D $logic_delay_ps -constr $constraints {*}$lib_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

@@ -131,14 +131,12 @@ module bank_cache
     end
   end
 
-  // send register
+  // Send register. It holds only the picked entry, whose fields cannot change while it is
+  // being sent, so every beat reads them from the table through the registered select.
   logic                  send_valid;
   logic [1:0]            send_beat;
+  logic [ENTRIES-1:0]    send_select;
   logic [ENTRY_W-1:0]    send_entry;
-  logic [LINE_TAG_W-1:0] send_line;
-  logic [63:0]           send_mask;
-  logic [TAG_W-1:0]      send_itag;
-  logic [COUNT_W-1:0]    send_count;
   logic                  send_scatter;
   logic                  send_clk;
   logic                  send_load;
@@ -157,7 +155,7 @@ module bank_cache
   assign reload = !send_valid || issue_last;
   assign send_load = reload && pick_any;
   assign send_start = pick & {ENTRIES{reload}};
-  assign send_done = entry_decode(send_entry) & {ENTRIES{issue_last && send_scatter}};
+  assign send_done = send_select & {ENTRIES{issue_last && send_scatter}};
 
   vlsu_clock_gate u_send_gate (
     .clk     (clk),
@@ -166,35 +164,29 @@ module bank_cache
     .gclk    (send_clk)
   );
 
-  // one-hot read of the picked entry
-  logic [LINE_TAG_W-1:0] pick_line;
-  logic [63:0]           pick_mask;
-  logic [TAG_W-1:0]      pick_itag;
-  logic [COUNT_W-1:0]    pick_count;
-  logic                  pick_scatter;
-
-  always_comb begin
-    pick_line = '0;
-    pick_mask = '0;
-    pick_itag = '0;
-    pick_count = '0;
-    pick_scatter = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      pick_line = pick_line | (entry_line[e] & {LINE_TAG_W{pick[e]}});
-      pick_mask = pick_mask | (entry_mask[e] & {64{pick[e]}});
-      pick_itag = pick_itag | (entry_itag[e] & {TAG_W{pick[e]}});
-      pick_count = pick_count | (entry_count[e] & {COUNT_W{pick[e]}});
-      pick_scatter = pick_scatter | (entry_scatter[e] & pick[e]);
-    end
+  always_ff @(posedge send_clk) begin
+    send_select <= pick;
+    send_entry <= pick_index;
+    send_scatter <= |(pick & entry_scatter);
   end
 
-  always_ff @(posedge send_clk) begin
-    send_entry <= pick_index;
-    send_line <= pick_line;
-    send_mask <= pick_mask;
-    send_itag <= pick_itag;
-    send_count <= pick_count;
-    send_scatter <= pick_scatter;
+  // fields of the entry being sent
+  logic [LINE_TAG_W-1:0] send_line;
+  logic [63:0]           send_mask;
+  logic [TAG_W-1:0]      send_itag;
+  logic [COUNT_W-1:0]    send_count;
+
+  always_comb begin
+    send_line = '0;
+    send_mask = '0;
+    send_itag = '0;
+    send_count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      send_line = send_line | (entry_line[e] & {LINE_TAG_W{send_select[e]}});
+      send_mask = send_mask | (entry_mask[e] & {64{send_select[e]}});
+      send_itag = send_itag | (entry_itag[e] & {TAG_W{send_select[e]}});
+      send_count = send_count | (entry_count[e] & {COUNT_W{send_select[e]}});
+    end
   end
 
   always_ff @(posedge clk) begin

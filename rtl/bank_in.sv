@@ -119,15 +119,12 @@ module bank_in
   // FIFO storage, even and odd slots in two banks
   logic [HOLD_PTR_W:0]     read_ptr;
   logic [HOLD_PTR_W:0]     write_ptr;
-  logic [HOLD_PTR_W:0]     fifo_count;
   bank_element_t [HALF-1:0] fifo_even;
   bank_element_t [HALF-1:0] fifo_odd;
   bank_element_t           even_write;
   bank_element_t           odd_write;
   logic [HOLD_PTR_W-1:0]   write_ptr_next;
 
-  // the pointers carry a wrap bit, so the count needs no adder of its own
-  assign fifo_count = write_ptr - read_ptr;
   assign write_ptr_next = write_ptr[HOLD_PTR_W-1:0] + 1'b1;
   assign even_write = write_ptr[0] ? arriving[1] : arriving[0];
   assign odd_write = write_ptr[0] ? arriving[0] : arriving[1];
@@ -174,22 +171,23 @@ module bank_in
   end
 
   // two oldest FIFO elements
-  logic [HOLD_PTR_W-2:0]   even_index;
-  logic [HOLD_PTR_W-2:0]   odd_index;
   bank_element_t [1:0]     fifo_head;
 
-  assign even_index = read_ptr[HOLD_PTR_W-1:1] + (HOLD_PTR_W - 1)'(read_ptr[0]);
-  assign odd_index = read_ptr[HOLD_PTR_W-1:1];
 
   bank_element_t           even_head;
   bank_element_t           odd_head;
+
+  // The read selects are kept decoded in registers, ahead of the wide head read. A pop moves
+  // the even select past an even slot and the odd select past an odd one.
+  logic [HALF-1:0]         even_pick;
+  logic [HALF-1:0]         odd_pick;
 
   always_comb begin
     even_head = '0;
     odd_head = '0;
     for (int i = 0; i < HALF; i++) begin
-      even_head = even_head | ((even_index == (HOLD_PTR_W - 1)'(i)) ? fifo_even[i] : '0);
-      odd_head = odd_head | ((odd_index == (HOLD_PTR_W - 1)'(i)) ? fifo_odd[i] : '0);
+      even_head = even_head | (even_pick[i] ? fifo_even[i] : '0);
+      odd_head = odd_head | (odd_pick[i] ? fifo_odd[i] : '0);
     end
   end
 
@@ -198,13 +196,13 @@ module bank_in
 
   // match vectors of the elements that can enter the window
   logic                    fifo_busy;
+  logic                    fifo_many;
   logic [1:0][LINE_TAG_W-1:0] candidate_line;
   logic [1:0][ENTRIES-1:0] table_match;
   logic [1:0]              candidate_first;
   logic [1:0]              candidate_second;
   logic [1:0][ENTRIES-1:0] candidate_match;
 
-  assign fifo_busy = fifo_count != '0;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_compare
     assign candidate_line[s] = fifo_busy ? fifo_head[s].line : arriving[s].line;
@@ -304,7 +302,7 @@ module bank_in
   assign first_source[3] = load_arrivals;
   assign second_source[0] = keep_first && window_valid[1];
   assign second_source[1] = (keep_first && !window_valid[1]) || move_second;
-  assign second_source[2] = !leftover && fifo_count > 1;
+  assign second_source[2] = !leftover && fifo_many;
   assign second_source[3] = load_arrivals;
 
   always_comb begin
@@ -328,9 +326,9 @@ module bank_in
     window_valid_next[0] = keep_first || move_second || (!leftover && fifo_busy)
                          || (load_arrivals && input_valid[0]);
     window_valid_next[1] = (keep_first && (window_valid[1] || fifo_busy)) || (move_second && fifo_busy)
-                         || (!leftover && fifo_count > 1) || (load_arrivals && input_valid[1]);
+                         || (!leftover && fifo_many) || (load_arrivals && input_valid[1]);
     if (!leftover) begin
-      pop_count = (fifo_count > 1) ? 2'd2 : {1'b0, fifo_busy};
+      pop_count = fifo_many ? 2'd2 : {1'b0, fifo_busy};
     end else if (second_source[1]) begin
       pop_count = {1'b0, fifo_busy};
     end else begin
@@ -339,6 +337,38 @@ module bank_in
   end
 
   assign push_count = load_arrivals ? 2'd0 : {1'b0, input_valid[0]} + {1'b0, input_valid[1]};
+
+  // FIFO occupancy flags are registered from the next pointers, because they steer the
+  // decode comparators at the start of the cycle. The pointers carry a wrap bit.
+  // Both flags are formed for every pop count from the registers alone, so that only the
+  // late push and pop choice follows the allocation decision.
+  logic [HOLD_PTR_W:0]     read_ptr_next;
+  logic [HOLD_PTR_W:0]     write_ptr_step;
+  logic [HOLD_PTR_W:0]     fifo_count;
+  logic [HOLD_PTR_W:0]     count_with_arrivals;
+  logic [2:0]              busy_kept;
+  logic [2:0]              many_kept;
+  logic [2:0]              busy_pushed;
+  logic [2:0]              many_pushed;
+  logic                    fifo_busy_next;
+  logic                    fifo_many_next;
+
+  assign read_ptr_next = read_ptr + (HOLD_PTR_W + 1)'(pop_count);
+  assign write_ptr_step = write_ptr + (HOLD_PTR_W + 1)'(push_count);
+  assign fifo_count = write_ptr - read_ptr;
+  assign count_with_arrivals = fifo_count + (HOLD_PTR_W + 1)'({1'b0, input_valid[0]} + {1'b0, input_valid[1]});
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      busy_kept[p] = fifo_count != (HOLD_PTR_W + 1)'(p);
+      many_kept[p] = fifo_count > (HOLD_PTR_W + 1)'(p + 1);
+      busy_pushed[p] = count_with_arrivals != (HOLD_PTR_W + 1)'(p);
+      many_pushed[p] = count_with_arrivals > (HOLD_PTR_W + 1)'(p + 1);
+    end
+  end
+
+  assign fifo_busy_next = load_arrivals ? busy_kept[pop_count] : busy_pushed[pop_count];
+  assign fifo_many_next = load_arrivals ? many_kept[pop_count] : many_pushed[pop_count];
 
   // window slots hold their element while it is kept
   logic [1:0]              window_clk;
@@ -373,13 +403,25 @@ module bank_in
       window_first <= 1'b0;
       read_ptr <= '0;
       write_ptr <= '0;
+      fifo_busy <= 1'b0;
+      fifo_many <= 1'b0;
+      even_pick <= HALF'(1);
+      odd_pick <= HALF'(1);
       in_stall <= 1'b1;
       arrival_valid <= '0;
     end else begin
       window_valid <= window_valid_next;
       window_first <= load_arrivals;
-      read_ptr <= read_ptr + (HOLD_PTR_W + 1)'(pop_count);
-      write_ptr <= write_ptr + (HOLD_PTR_W + 1)'(push_count);
+      read_ptr <= read_ptr_next;
+      write_ptr <= write_ptr_step;
+      fifo_busy <= fifo_busy_next;
+      fifo_many <= fifo_many_next;
+      if (pop_count == 2'd2 || (pop_count == 2'd1 && !read_ptr[0])) begin
+        even_pick <= {even_pick[HALF-2:0], even_pick[HALF-1]};
+      end
+      if (pop_count == 2'd2 || (pop_count == 2'd1 && read_ptr[0])) begin
+        odd_pick <= {odd_pick[HALF-2:0], odd_pick[HALF-1]};
+      end
       in_stall <= leftover || fifo_busy;
       arrival_valid <= load_arrivals ? 2'b00 : (input_valid & ~input_end);
     end
@@ -397,6 +439,10 @@ module bank_in
     if (rst_n) begin
       assert (HOLD_FIFO == 1 << HOLD_PTR_W);
       assert (fifo_count <= (HOLD_PTR_W + 1)'(HOLD_FIFO));
+      assert (fifo_busy == (fifo_count != '0));
+      assert (odd_pick == HALF'(1) << read_ptr[HOLD_PTR_W-1:1]);
+      assert (even_pick == HALF'(1) << (read_ptr[HOLD_PTR_W-1:1] + (HOLD_PTR_W - 1)'(read_ptr[0])));
+      assert (fifo_many == (fifo_count > (HOLD_PTR_W + 1)'(1)));
       assert (!consumed[1] || consumed[0]);
       assert (!window_valid[1] || window_valid[0]);
       assert (!input_valid[1] || (input_valid[0] && !input_end[0] && !input_end[1]));

@@ -105,27 +105,26 @@ module bank_ret
   end
 
   // two oldest records
-  logic [RECORD_W-2:0]     even_index;
-  logic [RECORD_W-2:0]     odd_index;
   bank_record_t [1:0]      head;
   logic [63:0]             filled_wide;
   logic [63:0]             bad_wide;
   logic [1:0]              head_filled;
   logic [1:0]              head_bad;
 
-  assign even_index = read_ptr[RECORD_W-1:1] + (RECORD_W - 1)'(read_ptr[0]);
-  assign odd_index = read_ptr[RECORD_W-1:1];
-
-  // decoded read selects keep the wide record reads to one AND-OR level per bit
+  // The read selects are kept decoded in registers, so the wide record reads start with one
+  // AND-OR level per bit. A read moves the even select when it passes an even record and the
+  // odd select when it passes an odd one.
   bank_record_t            even_head;
   bank_record_t            odd_head;
+  logic [HALF-1:0]         even_pick;
+  logic [HALF-1:0]         odd_pick;
 
   always_comb begin
     even_head = '0;
     odd_head = '0;
     for (int i = 0; i < HALF; i++) begin
-      even_head = even_head | ((even_index == (RECORD_W - 1)'(i)) ? store_even[i] : '0);
-      odd_head = odd_head | ((odd_index == (RECORD_W - 1)'(i)) ? store_odd[i] : '0);
+      even_head = even_head | (even_pick[i] ? store_even[i] : '0);
+      odd_head = odd_head | (odd_pick[i] ? store_odd[i] : '0);
     end
   end
 
@@ -186,11 +185,19 @@ module bank_ret
       credit_in <= 2'b00;
       read_ptr <= '0;
       write_ptr <= '0;
+      even_pick <= HALF'(1);
+      odd_pick <= HALF'(1);
       credits <= 4'(RET_CREDITS);
     end else begin
       credit_in <= ret_credit;
       read_ptr <= read_ptr_next;
       write_ptr <= write_ptr_step;
+      if (issue[1] || (issue[0] && !read_ptr[0])) begin
+        even_pick <= {even_pick[HALF-2:0], even_pick[HALF-1]};
+      end
+      if (issue[1] || (issue[0] && read_ptr[0])) begin
+        odd_pick <= {odd_pick[HALF-2:0], odd_pick[HALF-1]};
+      end
       if (issue[1]) begin
         credits <= credits_returned - 4'd2;
       end else if (issue[0]) begin
@@ -324,6 +331,8 @@ module bank_ret
     if (rst_n) begin
       assert (RECORDS == 1 << RECORD_W);
       assert (record_count <= (RECORD_W + 1)'(RECORDS));
+      assert (odd_pick == HALF'(1) << read_ptr[RECORD_W-1:1]);
+      assert (even_pick == HALF'(1) << (read_ptr[RECORD_W-1:1] + (RECORD_W - 1)'(read_ptr[0])));
       assert (credits <= 4'(RET_CREDITS));
       assert (!record_push[0] || record_load[0]);
       assert (!record_push[1] || (record_push[0] && record_load[1]));

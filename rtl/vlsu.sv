@@ -163,7 +163,7 @@ module vlsu
   logic [TAG_W-1:0]                       beat_tag;
   logic [5:0]                             beat_group;
   logic [63:0]                            beat_base;
-  logic [61:0]                            beat_stride;
+  logic [62:0]                            beat_stride;
   logic [255:0]                           beat_operand;
   logic [255:0]                           beat_data;
   logic [LANES-1:0]                       beat_mask;
@@ -180,7 +180,6 @@ module vlsu
   logic [NUM_BANKS-1:0][SLOTS-1:0][5:0]   disp_offset;
   logic [NUM_BANKS-1:0][SLOTS-1:0][63:0]  disp_payload;
   logic [STAMP_W-1:0]                     now;
-  logic                                   mark_valid;
   logic [5:0]                             mark_row;
   logic [7:0]                             mark_lanes;
   logic [7:0]                             mark_error;
@@ -300,7 +299,6 @@ module vlsu
     .disp_offset     (disp_offset),
     .disp_payload    (disp_payload),
     .now             (now),
-    .mark_valid      (mark_valid),
     .mark_row        (mark_row),
     .mark_lanes      (mark_lanes),
     .mark_error      (mark_error),
@@ -626,7 +624,6 @@ module vlsu
     .start_valid      (start_valid & ~beat_scatter & (beat_vl != '0)),
     .start_tag        (beat_tag),
     .start_last_group (3'((beat_vl - 7'd1) >> 3)),
-    .mark_valid       (mark_valid),
     .mark_row         (mark_row),
     .mark_lanes       (mark_lanes),
     .mark_error       (mark_error),

@@ -1,9 +1,11 @@
 // Address generator and per-bank issue queues of the top level.
-// A beat forms its four byte addresses in two stages (low halves with the alignment check, then high halves), and
-// a write register range-checks them and puts the surviving elements and the end markers into the queues of their
-// banks. Each bank queue is one two-entry FIFO per sequencer lane plus an order FIFO of lane numbers, so a write
-// needs no steering, and dispatch takes the two oldest items of a bank in element order. The dispatch register
-// holds which entries left, and the crossbar register of the bank reads them a cycle later.
+// A beat forms its four byte addresses in two stages (low halves with the alignment check, then high halves with the
+// range check), and a write register puts the surviving elements and the end markers into the queues of their banks.
+// Each stage also counts, for every bank, the elements that the beat brings, so that the write register and the
+// room check for the next beat work from registered counts. Each bank queue is one two-entry FIFO per sequencer lane
+// plus an order FIFO of lane numbers, so a write needs no steering, and dispatch takes the two oldest items of a bank
+// in element order. The dispatch register holds which entries left, and the crossbar register of the bank reads them
+// a cycle later.
 module vlsu_agen
   import vlsu_pkg::*;
 (
@@ -23,7 +25,7 @@ module vlsu_agen
   input  logic [TAG_W-1:0]                              beat_tag,
   input  logic [5:0]                                    beat_group,
   input  logic [63:0]                                   beat_base,
-  input  logic [61:0]                                   beat_stride,
+  input  logic [62:0]                                   beat_stride,
   input  logic [255:0]                                  beat_operand,
   input  logic [255:0]                                  beat_data,
   input  logic [LANES-1:0]                              beat_mask,
@@ -47,8 +49,7 @@ module vlsu_agen
   // free-running stamp counter
   output logic [STAMP_W-1:0]                            now,
 
-  // reorder-buffer marks for slots without a returning element
-  output logic                                          mark_valid,
+  // reorder-buffer marks for slots without a returning element (no lane set when there is no mark)
   output logic [5:0]                                    mark_row,
   output logic [7:0]                                    mark_lanes,
   output logic [7:0]                                    mark_error,
@@ -74,11 +75,6 @@ module vlsu_agen
     logic             scatter;
     logic [1:0]       width;
   } order_item_t;
-
-  // a + b + carry_in as one two-operand sum, so that synthesis builds a single carry tree
-  function automatic logic [32:0] add_carry(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
-    add_carry = 33'(({1'b0, a, 1'b1} + {1'b0, b, carry_in}) >> 1);
-  endfunction
 
   function automatic logic misaligned(input logic [1:0] width, input logic [2:0] low);
     case (width)
@@ -121,11 +117,86 @@ module vlsu_agen
     end
   end
 
+  // address adders, five for each stage (four lanes and the running address)
+  // A 32-bit sum is built from eight 4-bit blocks. Each block gives its carry out for a carry-in of 0 and of 1, a
+  // prefix tree over the blocks gives each block its carry-in, and the block adds with that carry-in. The block
+  // carries and the tree outputs are kept, because without that cut synthesis folds the tree into a ripple chain,
+  // which misses the clock.
+  localparam int ADDERS = LANES + 1;
+  localparam int BLOCKS = 8;
+
+  // Kogge-Stone tree: carry out of blocks 0..j for a carry-in of 0 (low half) and of 1 (high half)
+  function automatic logic [2*BLOCKS-1:0] block_tree(input logic [BLOCKS-1:0] zero, input logic [BLOCKS-1:0] one);
+    logic [BLOCKS-1:0] zero_next;
+    logic [BLOCKS-1:0] one_next;
+    for (int span = 1; span < BLOCKS; span = 2 * span) begin
+      for (int j = 0; j < BLOCKS; j++) begin
+        if (j >= span) begin
+          zero_next[j] = zero[j] | (one[j] & zero[j - span]);
+          one_next[j] = zero[j] | (one[j] & one[j - span]);
+        end else begin
+          zero_next[j] = zero[j];
+          one_next[j] = one[j];
+        end
+      end
+      zero = zero_next;
+      one = one_next;
+    end
+    block_tree = {one, zero};
+  endfunction
+
+  logic [1:0][ADDERS-1:0][31:0] adder_a;
+  logic [1:0][ADDERS-1:0][31:0] adder_b;
+  logic [1:0][ADDERS-1:0]       adder_carry_in;
+  logic [1:0][ADDERS-1:0][32:0] adder_sum;
+  logic [LANES-1:0]             high_carry16;
+
+  for (genvar s = 0; s < 2; s++) begin : g_stage
+    for (genvar k = 0; k < ADDERS; k++) begin : g_adder
+      (* keep *) logic [BLOCKS-1:0] block_carry_zero;
+      (* keep *) logic [BLOCKS-1:0] block_carry_one;
+      (* keep *) logic [BLOCKS:0]   carry;
+      logic [BLOCKS-1:0][4:0]       block_sum;
+      logic [2*BLOCKS-1:0]          tree;
+
+      // A block passes a carry-in through when all of its bits propagate.
+      always_comb begin
+        for (int j = 0; j < BLOCKS; j++) begin
+          block_sum[j] = {1'b0, adder_a[s][k][4*j +: 4]} + {1'b0, adder_b[s][k][4*j +: 4]};
+          block_carry_zero[j] = block_sum[j][4];
+          block_carry_one[j] = block_sum[j][4] | (&(adder_a[s][k][4*j +: 4] ^ adder_b[s][k][4*j +: 4]));
+        end
+      end
+
+      assign tree = block_tree(block_carry_zero, block_carry_one);
+
+      // carry into bit 16 of a lane's high half, for the range check
+      if (s == 1 && k < LANES) begin : g_middle
+        assign high_carry16[k] = carry[(PADDR_W - 32) / 4];
+      end
+
+      always_comb begin
+        carry[0] = adder_carry_in[s][k];
+        for (int j = 0; j < BLOCKS; j++) begin
+          carry[j+1] = adder_carry_in[s][k] ? tree[BLOCKS + j] : tree[j];
+        end
+      end
+
+      always_comb begin
+        for (int j = 0; j < BLOCKS; j++) begin
+          adder_sum[s][k][4*j +: 4] = adder_a[s][k][4*j +: 4] + adder_b[s][k][4*j +: 4] + 4'(carry[j]);
+        end
+        adder_sum[s][k][32] = carry[BLOCKS];
+      end
+    end
+  end
+
   // stage A: low address halves
   logic [31:0]                  run_low_q;
+  logic [31:0]                  run_high_q;
+  logic [31:0]                  run_high_sum;
   logic [31:0]                  x_low;
   logic [LANES-1:0][63:0]       operand;
-  logic [31:0]                  stride_twice;
   logic [31:0]                  extra_low;
   logic [LANES-1:0][32:0]       low_sum;
   logic [31:0]                  low_sum3_save;
@@ -138,22 +209,36 @@ module vlsu_agen
   logic [LANES-1:0][SLOT_W-1:0] slot;
   logic [LANES-1:0][SLOT_W-1:0] low_payload;
 
-  // A strided operation adds base + n * stride as a running beat address plus i * stride for lane i.
+  // A strided operation adds base + n * stride as a running beat address plus i * stride for lane i. The high half
+  // of the beat's base is picked as the beat enters stage A, from the base or from the running sum that stage B
+  // forms in the same cycle, so that stage B starts its adders from a register.
   assign x_low = (beat_indexed | beat_first) ? beat_base[31:0] : run_low_q;
-  assign stride_twice = {beat_stride[30:0], 1'b0};
   assign operand = beat_operand;
-  assign extra_low = beat_indexed ? 32'd0 : stride_twice;
+  assign extra_low = {beat_stride[30:0], 1'b0};
 
   // Lane 3 adds three terms, which a carry-save step reduces to two. The carry-save bit that leaves bit 31 is
   // handed to the high half with the adder's own carry.
   assign low_sum3_save = x_low ^ operand[3][31:0] ^ extra_low;
   assign low_carry3_save = (x_low & operand[3][31:0]) | (x_low & extra_low) | (operand[3][31:0] & extra_low);
 
-  assign low_sum[0] = add_carry(x_low, operand[0][31:0], 1'b0);
-  assign low_sum[1] = add_carry(x_low, operand[1][31:0], 1'b0);
-  assign low_sum[2] = add_carry(x_low, operand[2][31:0], 1'b0);
-  assign low_sum[3] = add_carry(low_sum3_save, {low_carry3_save[30:0], 1'b0}, 1'b0);
-  assign run_low_sum = add_carry(x_low, {beat_stride[29:0], 2'b00}, 1'b0);
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      adder_a[0][i] = x_low;
+      adder_b[0][i] = operand[i][31:0];
+    end
+    adder_a[0][3] = low_sum3_save;
+    adder_b[0][3] = {low_carry3_save[30:0], 1'b0};
+    adder_a[0][LANES] = x_low;
+    adder_b[0][LANES] = {beat_stride[29:0], 2'b00};
+    adder_carry_in[0] = '0;
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      low_sum[i] = adder_sum[0][i];
+    end
+    run_low_sum = adder_sum[0][LANES];
+  end
 
   // A gather carries its reorder slot where a scatter carries store data.
   assign row = beat_group + 6'(beat_number[3:1]);
@@ -168,11 +253,24 @@ module vlsu_agen
     end
   end
 
+  // Elements for each bank as the room check counts them. Range errors are not known yet in this stage, so every
+  // active aligned lane counts, and the last beat adds an end marker to every bank.
+  logic [NUM_BANKS-1:0][LANES-1:0] cand_lanes;
+  logic [NUM_BANKS-1:0][2:0]       cand_need;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      cand_need[b] = 3'(beat_last);
+      for (int i = 0; i < LANES; i++) begin
+        cand_lanes[b][i] = active[i] & ~align_err[i] & (low_sum[i][7:6] == 2'(b));
+        cand_need[b] = cand_need[b] + 3'(cand_lanes[b][i]);
+      end
+    end
+  end
+
   // stage A register
-  logic                         p1_first_q;
   logic                         p1_last_q;
   logic                         p1_odd_q;
-  logic                         p1_indexed_q;
   logic                         p1_scatter_q;
   logic [1:0]                   p1_width_q;
   logic [TAG_W-1:0]             p1_tag_q;
@@ -181,12 +279,14 @@ module vlsu_agen
   logic [LANES-1:0]             p1_in_range_q;
   logic [LANES-1:0]             p1_active_q;
   logic [LANES-1:0]             p1_align_err_q;
+  logic [NUM_BANKS-1:0][LANES-1:0] p1_cand_lanes_q;
+  logic [NUM_BANKS-1:0][2:0]    p1_cand_need_q;
   logic [LANES-1:0][31:0]       p1_low_q;
   logic [LANES-1:0]             p1_carry_q;
   logic                         p1_save_carry_q;
   logic [LANES-1:0][31:0]       p1_high_q;
-  logic [31:0]                  p1_base_high_q;
-  logic [31:0]                  p1_step_high_q;
+  logic [62:30]                 p1_stride_q;
+  logic [31:0]                  x_high_q;
   logic                         p1_run_carry_q;
   logic [LANES-1:0][SLOT_W-1:0] p1_payload_low_q;
   logic [LANES-1:0][63:SLOT_W]  p1_payload_high_q;
@@ -201,10 +301,8 @@ module vlsu_agen
   );
 
   always_ff @(posedge p1_gclk) begin
-    p1_first_q <= beat_first;
     p1_last_q <= beat_last;
     p1_odd_q <= beat_number[0];
-    p1_indexed_q <= beat_indexed;
     p1_scatter_q <= beat_scatter;
     p1_width_q <= beat_width;
     p1_tag_q <= beat_tag;
@@ -213,6 +311,8 @@ module vlsu_agen
     p1_in_range_q <= in_range;
     p1_active_q <= active;
     p1_align_err_q <= align_err;
+    p1_cand_lanes_q <= cand_lanes;
+    p1_cand_need_q <= cand_need;
     for (int i = 0; i < LANES; i++) begin
       p1_low_q[i] <= low_sum[i][31:0];
       p1_carry_q[i] <= low_sum[i][32];
@@ -220,8 +320,8 @@ module vlsu_agen
       p1_payload_low_q[i] <= low_payload[i];
     end
     p1_save_carry_q <= low_carry3_save[31];
-    p1_base_high_q <= beat_base[63:32];
-    p1_step_high_q <= beat_stride[61:30];
+    p1_stride_q <= beat_stride[62:30];
+    x_high_q <= (beat_indexed | beat_first) ? beat_base[63:32] : (p2_move ? run_high_sum : run_high_q);
     p1_run_carry_q <= run_low_sum[32];
     run_low_q <= run_low_sum[31:0];
   end
@@ -240,30 +340,86 @@ module vlsu_agen
   end
 
   // stage B: high address halves
-  logic [31:0]                  run_high_q;
-  logic [31:0]                  x_high;
   logic [31:0]                  extra_high;
   logic [LANES-1:0][32:0]       high_sum;
   logic [31:0]                  high_sum3_save;
   logic [30:0]                  high_carry3_save;
-  logic [31:0]                  run_high_sum;
   logic [LANES-1:0][ITEM_W-1:0] item;
 
-  assign x_high = (p1_indexed_q | p1_first_q) ? p1_base_high_q : run_high_q;
-  assign extra_high = p1_indexed_q ? 32'd0 : p1_high_q[2];
+  assign extra_high = p1_stride_q[62:31];
 
-  assign high_sum3_save = x_high ^ p1_high_q[3] ^ extra_high;
-  assign high_carry3_save = (x_high[30:0] & p1_high_q[3][30:0]) | (x_high[30:0] & extra_high[30:0]) | (p1_high_q[3][30:0] & extra_high[30:0]);
+  assign high_sum3_save = x_high_q ^ p1_high_q[3] ^ extra_high;
+  assign high_carry3_save = (x_high_q[30:0] & p1_high_q[3][30:0]) | (x_high_q[30:0] & extra_high[30:0]) | (p1_high_q[3][30:0] & extra_high[30:0]);
 
-  assign high_sum[0] = add_carry(x_high, p1_high_q[0], p1_carry_q[0]);
-  assign high_sum[1] = add_carry(x_high, p1_high_q[1], p1_carry_q[1]);
-  assign high_sum[2] = add_carry(x_high, p1_high_q[2], p1_carry_q[2]);
-  assign high_sum[3] = add_carry(high_sum3_save, {high_carry3_save, p1_save_carry_q}, p1_carry_q[3]);
-  assign run_high_sum = 32'(add_carry(x_high, p1_step_high_q, p1_run_carry_q));
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      adder_a[1][i] = x_high_q;
+      adder_b[1][i] = p1_high_q[i];
+    end
+    adder_a[1][3] = high_sum3_save;
+    adder_b[1][3] = {high_carry3_save, p1_save_carry_q};
+    adder_a[1][LANES] = x_high_q;
+    adder_b[1][LANES] = p1_stride_q[61:30];
+    adder_carry_in[1] = {p1_run_carry_q, p1_carry_q};
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      high_sum[i] = adder_sum[1][i];
+    end
+    run_high_sum = adder_sum[1][LANES][31:0];
+  end
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       item[i] = {high_sum[i][PADDR_W-33:0], p1_low_q[i][31:8], p1_low_q[i][5:0], p1_payload_high_q[i], p1_payload_low_q[i]};
+    end
+  end
+
+  // Range check. The sum's bits [31:16] are all zero exactly when the carry into bit 16 equals that bit's half
+  // sum and every higher bit's half sum equals a | b of the bit below, which is the carry out of a bit whose sum
+  // is zero. This needs only the carry into bit 16 from the adder, not its sum.
+  logic [LANES-1:0]                range_err;
+  logic [LANES-1:0]                error;
+  logic [LANES-1:0]                lane_ok;
+  logic [LANES-1:0][31:0]          half_sum;
+  logic [LANES-1:0][31:0]          either;
+  logic [LANES-1:0]                upper_zero;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      half_sum[i] = adder_a[1][i] ^ adder_b[1][i];
+      either[i] = adder_a[1][i] | adder_b[1][i];
+      upper_zero[i] = (half_sum[i][PADDR_W-32] == high_carry16[i]);
+      for (int n = PADDR_W - 31; n < 32; n++) begin
+        upper_zero[i] = upper_zero[i] & (half_sum[i][n] == either[i][n-1]);
+      end
+      range_err[i] = ~upper_zero[i];
+      error[i] = p1_active_q[i] & (range_err[i] | p1_align_err_q[i]);
+      lane_ok[i] = p1_active_q[i] & ~error[i];
+    end
+  end
+
+  // writes that the beat makes into each bank queue, with their order
+  logic [NUM_BANKS-1:0][LANES-1:0] write_lanes;
+  logic [NUM_BANKS-1:0][2:0]       write_count;
+  logic [NUM_BANKS-1:0][2:0]       push_count;
+  logic [LANES-1:0][1:0]           write_rank;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      write_count[b] = 3'd0;
+      for (int i = 0; i < LANES; i++) begin
+        write_lanes[b][i] = p1_cand_lanes_q[b][i] & ~range_err[i];
+        write_count[b] = write_count[b] + 3'(write_lanes[b][i]);
+      end
+      push_count[b] = write_count[b] + 3'(p1_last_q);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      write_rank[i] = 2'd0;
+      for (int j = 0; j < i; j++) begin
+        write_rank[i] = write_rank[i] + 2'(lane_ok[j] & (p1_low_q[j][7:6] == p1_low_q[i][7:6]));
+      end
     end
   end
 
@@ -279,8 +435,13 @@ module vlsu_agen
   logic [LANES-1:0]             p2_in_range_q;
   logic [LANES-1:0]             p2_active_q;
   logic [LANES-1:0]             p2_align_err_q;
-  logic [LANES-1:0][63:PADDR_W] p2_upper_q;
-  logic [LANES-1:0][1:0]        p2_bank_q;
+  logic [LANES-1:0]             p2_range_err_q;
+  logic [LANES-1:0]             p2_error_q;
+  logic [LANES-1:0]             p2_lane_ok_q;
+  logic [NUM_BANKS-1:0][LANES-1:0] p2_write_lanes_q;
+  logic [NUM_BANKS-1:0][2:0]    p2_write_count_q;
+  logic [NUM_BANKS-1:0][2:0]    p2_push_count_q;
+  logic [LANES-1:0][1:0]        p2_write_rank_q;
   logic [LANES-1:0][ITEM_W-1:0] p2_item_q;
   logic                         p2_gclk;
 
@@ -302,10 +463,13 @@ module vlsu_agen
     p2_in_range_q <= p1_in_range_q;
     p2_active_q <= p1_active_q;
     p2_align_err_q <= p1_align_err_q;
-    for (int i = 0; i < LANES; i++) begin
-      p2_upper_q[i] <= high_sum[i][31:PADDR_W-32];
-      p2_bank_q[i] <= p1_low_q[i][7:6];
-    end
+    p2_range_err_q <= range_err;
+    p2_error_q <= error;
+    p2_lane_ok_q <= lane_ok;
+    p2_write_lanes_q <= write_lanes;
+    p2_write_count_q <= write_count;
+    p2_push_count_q <= push_count;
+    p2_write_rank_q <= write_rank;
     p2_item_q <= item;
     run_high_q <= run_high_sum;
   end
@@ -318,26 +482,19 @@ module vlsu_agen
     end
   end
 
-  // range check of the beat in the write register
-  logic [LANES-1:0]             range_err;
-  logic [LANES-1:0]             error;
-  logic [LANES-1:0]             lane_ok;
+  // inactive elements of the beat in the write register
   logic [LANES-1:0]             dropped;
   logic [2:0]                   inactive_count;
 
   always_comb begin
     inactive_count = 3'd0;
     for (int i = 0; i < LANES; i++) begin
-      range_err[i] = |p2_upper_q[i];
-      error[i] = p2_active_q[i] & (range_err[i] | p2_align_err_q[i]);
-      lane_ok[i] = p2_active_q[i] & ~error[i];
-      dropped[i] = p2_in_range_q[i] & ~lane_ok[i];
+      dropped[i] = p2_in_range_q[i] & ~p2_lane_ok_q[i];
       inactive_count = inactive_count + 3'(dropped[i]);
     end
   end
 
   // reports, once for each beat in its first cycle in the write register
-  logic                         mark_valid_q;
   logic [5:0]                   mark_row_q;
   logic [7:0]                   mark_lanes_q;
   logic [7:0]                   mark_error_q;
@@ -354,28 +511,30 @@ module vlsu_agen
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mark_valid_q <= 1'b0;
+      mark_lanes_q <= '0;
       report_valid_q <= 1'b0;
       err_range_q <= 1'b0;
       err_align_q <= 1'b0;
     end else begin
-      mark_valid_q <= p2_new_q & ~p2_scatter_q & ~p2_empty_q;
+      if (p2_new_q & ~p2_scatter_q & ~p2_empty_q) begin
+        mark_lanes_q <= p2_odd_q ? {~p2_lane_ok_q, 4'h0} : {pad_half, ~p2_lane_ok_q};
+      end else begin
+        mark_lanes_q <= '0;
+      end
       report_valid_q <= p2_new_q;
-      err_range_q <= p2_new_q & |(p2_active_q & range_err);
+      err_range_q <= p2_new_q & |(p2_active_q & p2_range_err_q);
       err_align_q <= p2_new_q & |(p2_active_q & p2_align_err_q);
     end
   end
 
   always_ff @(posedge clk) begin
     mark_row_q <= p2_row_q;
-    mark_lanes_q <= p2_odd_q ? {~lane_ok, 4'h0} : {pad_half, ~lane_ok};
-    mark_error_q <= p2_odd_q ? {error, 4'h0} : {4'h0, error};
+    mark_error_q <= p2_odd_q ? {p2_error_q, 4'h0} : {4'h0, p2_error_q};
     report_tag_q <= p2_tag_q;
     report_inactive_q <= inactive_count;
-    report_error_q <= |error;
+    report_error_q <= |p2_error_q;
   end
 
-  assign mark_valid = mark_valid_q;
   assign mark_row = mark_row_q;
   assign mark_lanes = mark_lanes_q;
   assign mark_error = mark_error_q;
@@ -401,21 +560,6 @@ module vlsu_agen
     end
   end
 
-  // candidate for the write register in the next cycle
-  logic [LANES-1:0]                      cand_valid;
-  logic [LANES-1:0][1:0]                 cand_bank;
-  logic                                  cand_last;
-
-  // Range errors are not known yet for a beat in stage A, so its lanes count as if they were all written.
-  assign cand_valid = p2_move ? (p1_active_q & ~p1_align_err_q) : lane_ok;
-  assign cand_last = p2_move ? p1_last_q : p2_last_q;
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      cand_bank[i] = p2_move ? p1_low_q[i][7:6] : p2_bank_q[i];
-    end
-  end
-
   // issue queues and dispatch
   logic [NUM_BANKS-1:0]                  bank_fits_held;
   logic [NUM_BANKS-1:0]                  bank_fits_free;
@@ -424,28 +568,19 @@ module vlsu_agen
 
     // writes of the beat in the write register
     logic [LANES-1:0]                 lane_write;
-    logic [LANES-1:0][2:0]            lane_rank;
-    logic [2:0]                       write_count;
     logic                             end_write;
 
-    always_comb begin
-      write_count = 3'd0;
-      for (int i = 0; i < LANES; i++) begin
-        lane_write[i] = p2_fire & lane_ok[i] & (p2_bank_q[i] == 2'(b));
-        lane_rank[i] = write_count;
-        write_count = write_count + 3'(lane_write[i]);
-      end
-    end
-
+    assign lane_write = p2_write_lanes_q[b] & {LANES{p2_fire}};
     assign end_write = p2_fire & p2_last_q;
 
     // order FIFO
     order_item_t                      order_q [QUEUE_DEPTH];
-    logic [ORDER_PTR_W-1:0]           head_q;
+    logic [QUEUE_DEPTH-1:0]           head_q;
     logic [ORDER_PTR_W-1:0]           tail_q;
     logic [ORDER_CNT_W-1:0]           count_q;
-    logic [ORDER_PTR_W-1:0]           head_plus_one;
+    logic [QUEUE_DEPTH-1:0]           head_plus_one;
     order_item_t                      item0;
+    order_item_t                      item1;
     logic                             item1_end;
     logic [1:0]                       item1_lane;
     logic                             fire_free;
@@ -458,12 +593,22 @@ module vlsu_agen
     logic [LANES-1:0][1:0]            lane_count_held;
     logic [LANES-1:0][1:0]            lane_count_free;
     logic [1:0]                       pop_count;
-    logic [ORDER_CNT_W-1:0]           push_count;
+    logic [ORDER_CNT_W-1:0]           push;
 
-    assign head_plus_one = head_q + ORDER_PTR_W'(1);
-    assign item0 = order_q[head_q];
-    assign item1_end = order_q[head_plus_one].end_marker;
-    assign item1_lane = order_q[head_plus_one].lane;
+    // The head pointer is one-hot, so the two oldest items are read through AND-OR selects.
+    assign head_plus_one = {head_q[QUEUE_DEPTH-2:0], head_q[QUEUE_DEPTH-1]};
+
+    always_comb begin
+      item0 = '0;
+      item1 = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        item0 = item0 | (order_q[e] & {$bits(order_item_t){head_q[e]}});
+        item1 = item1 | (order_q[e] & {$bits(order_item_t){head_plus_one[e]}});
+      end
+    end
+
+    assign item1_end = item1.end_marker;
+    assign item1_lane = item1.lane;
 
     // Dispatch stops while the bank stalls, because its hold buffer is sized for the elements already in flight.
     // The room check for the next beat is worked out for both values of the stall, which arrives late from the bank.
@@ -472,19 +617,23 @@ module vlsu_agen
     assign fire = fire_free & ~in_stall[b];
     assign pair = pair_free & ~in_stall[b];
     assign pop_count = 2'(fire) + 2'(pair);
-    assign push_count = ORDER_CNT_W'(write_count) + ORDER_CNT_W'(end_write);
-    assign order_count_held = count_q + push_count;
+    assign push = p2_fire ? ORDER_CNT_W'(p2_push_count_q[b]) : '0;
+    assign order_count_held = count_q + push;
     assign order_count_free = order_count_held - ORDER_CNT_W'(fire_free) - ORDER_CNT_W'(pair_free);
     assign order_count_next = in_stall[b] ? order_count_held : order_count_free;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_q <= '0;
+        head_q <= QUEUE_DEPTH'(1);
         tail_q <= '0;
         count_q <= '0;
       end else begin
-        head_q <= head_q + ORDER_PTR_W'(pop_count);
-        tail_q <= tail_q + ORDER_PTR_W'(push_count);
+        case (pop_count)
+          2'd1:    head_q <= head_plus_one;
+          2'd2:    head_q <= {head_q[QUEUE_DEPTH-3:0], head_q[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+          default: head_q <= head_q;
+        endcase
+        tail_q <= tail_q + ORDER_PTR_W'(push);
         count_q <= order_count_next;
         assert (order_count_next <= ORDER_CNT_W'(QUEUE_DEPTH));
       end
@@ -493,11 +642,11 @@ module vlsu_agen
     always_ff @(posedge clk) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         for (int i = 0; i < LANES; i++) begin
-          if (lane_write[i] && (ORDER_PTR_W'(tail_q + ORDER_PTR_W'(lane_rank[i])) == ORDER_PTR_W'(e))) begin
+          if (lane_write[i] && (ORDER_PTR_W'(tail_q + ORDER_PTR_W'(p2_write_rank_q[i])) == ORDER_PTR_W'(e))) begin
             order_q[e] <= '{end_marker: 1'b0, lane: 2'(i), itag: p2_tag_q, scatter: p2_scatter_q, width: p2_width_q};
           end
         end
-        if (end_write && (ORDER_PTR_W'(tail_q + ORDER_PTR_W'(write_count)) == ORDER_PTR_W'(e))) begin
+        if (end_write && (ORDER_PTR_W'(tail_q + ORDER_PTR_W'(p2_write_count_q[b])) == ORDER_PTR_W'(e))) begin
           order_q[e] <= '{end_marker: 1'b1, lane: 2'd0, itag: p2_tag_q, scatter: p2_scatter_q, width: p2_width_q};
         end
       end
@@ -559,16 +708,19 @@ module vlsu_agen
 
     // room for the candidate beat in this bank, with and without a dispatch this cycle
     logic [LANES-1:0]                 cand_here;
-    logic [ORDER_CNT_W:0]             need;
+    logic [2:0]                       need;
+    logic [ORDER_CNT_W:0]             total;
 
+    // The candidate is the beat in stage A when the write register moves on, else the one waiting there.
+    assign cand_here = p2_move ? p1_cand_lanes_q[b] : p2_write_lanes_q[b];
+    assign need = p2_move ? p1_cand_need_q[b] : p2_push_count_q[b];
+    assign total = (ORDER_CNT_W + 1)'(order_count_held) + (ORDER_CNT_W + 1)'(need);
+
+    // A dispatch frees one place, or two for a pair, so the free case compares against a raised limit.
     always_comb begin
-      need = (ORDER_CNT_W + 1)'(cand_last);
-      for (int i = 0; i < LANES; i++) begin
-        cand_here[i] = cand_valid[i] & (cand_bank[i] == 2'(b));
-        need = need + (ORDER_CNT_W + 1)'(cand_here[i]);
-      end
-      bank_fits_held[b] = ((ORDER_CNT_W + 1)'(order_count_held) + need) <= (ORDER_CNT_W + 1)'(QUEUE_DEPTH);
-      bank_fits_free[b] = ((ORDER_CNT_W + 1)'(order_count_free) + need) <= (ORDER_CNT_W + 1)'(QUEUE_DEPTH);
+      bank_fits_held[b] = (total <= (ORDER_CNT_W + 1)'(QUEUE_DEPTH));
+      bank_fits_free[b] = bank_fits_held[b] | (fire_free & (total <= (ORDER_CNT_W + 1)'(QUEUE_DEPTH + 1)))
+                          | (pair_free & (total <= (ORDER_CNT_W + 1)'(QUEUE_DEPTH + 2)));
       for (int i = 0; i < LANES; i++) begin
         bank_fits_held[b] = bank_fits_held[b] & (~cand_here[i] | (lane_count_held[i] < 2'd2));
         bank_fits_free[b] = bank_fits_free[b] & (~cand_here[i] | (lane_count_free[i] < 2'd2));

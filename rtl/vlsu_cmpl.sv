@@ -229,10 +229,12 @@ module vlsu_cmpl
   assign seq_done_err = done_err_q;
 
   // verdict latency and held first verdicts
+  localparam int LATENCIES = 1 << STAMP_W;
+
+  logic [STAMP_W-1:0]                  now_q;
   logic [STAMP_W-1:0]                  now_next;
   logic [VERDICTS-1:0][STAMP_W-1:0]    latency;
-  logic [3:0][STAMP_W-1:0]             max_pair;
-  logic [1:0][STAMP_W-1:0]             max_quad;
+  logic [LATENCIES-1:1]                exceeded;
   logic [STAMP_W-1:0]                  max_all;
   logic [VERDICTS-1:0]                 held_first;
   logic [3:0]                          held;
@@ -240,11 +242,17 @@ module vlsu_cmpl
   logic [STAMP_W-1:0]                  latency_max_q;
   logic [3:0]                          held_count_q;
 
-  function automatic logic [STAMP_W-1:0] larger(input logic [STAMP_W-1:0] a, input logic [STAMP_W-1:0] b);
-    larger = (a > b) ? a : b;
-  endfunction
+  // The stamp counter arrives from the address generator and is registered here first, so the value that it takes
+  // at the update edge is two ahead of the registered one. The reset value keeps that true in the first cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_q <= '1;
+    end else begin
+      now_q <= now;
+    end
+  end
 
-  assign now_next = now + STAMP_W'(1);
+  assign now_next = now_q + STAMP_W'(2);
 
   always_comb begin
     held = 4'd0;
@@ -253,12 +261,22 @@ module vlsu_cmpl
       held_first[v] = vrd_valid_q[v] & vrd_first_q[v] & ~vrd_accept_q[v];
       held = held + 4'(held_first[v]);
     end
-    for (int k = 0; k < 4; k++) begin
-      max_pair[k] = larger(latency[2*k], latency[2*k+1]);
+  end
+
+  // The largest latency of the cycle comes from a thermometer code (exceeded[k]: some latency is k or more), whose
+  // top set bit is encoded. This is shallower than a tree of comparators.
+  always_comb begin
+    exceeded = '0;
+    for (int k = 1; k < LATENCIES; k++) begin
+      for (int v = 0; v < VERDICTS; v++) begin
+        exceeded[k] = exceeded[k] | (latency[v] >= STAMP_W'(k));
+      end
     end
-    max_quad[0] = larger(max_pair[0], max_pair[1]);
-    max_quad[1] = larger(max_pair[2], max_pair[3]);
-    max_all = larger(max_quad[0], max_quad[1]);
+    max_all = '0;
+    for (int k = 1; k < LATENCIES - 1; k++) begin
+      max_all = max_all | ((exceeded[k] & ~exceeded[k+1]) ? STAMP_W'(k) : '0);
+    end
+    max_all = max_all | (exceeded[LATENCIES-1] ? STAMP_W'(LATENCIES - 1) : '0);
   end
 
   always_ff @(posedge clk) begin

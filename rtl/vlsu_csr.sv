@@ -202,6 +202,7 @@ module vlsu_csr
   logic                vlat_clear;
   logic                holds_clear;
   logic [16:0]         holds_sum;
+  logic [4:0]          holds_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,7 +219,26 @@ module vlsu_csr
   assign status_clear = clear_status_q & ~status_level_q;
   assign vlat_clear = clear_vlat_q & ~vlat_level_q;
   assign holds_clear = clear_holds_q & ~holds_level_q;
-  assign holds_sum = {1'b0, holds_q} + 17'(held_count);
+
+  // PERF_HOLDS adds at most eight a cycle, so only its low four bits take a full add, and each higher bit flips
+  // when the carry out of them meets a run of ones below it. The runs come straight from the register. The carry
+  // and the runs are kept, so that synthesis does not ripple the carry through the upper bits.
+  (* keep *) logic     holds_carry;
+  (* keep *) logic [16:4] holds_ones;
+
+  assign holds_low = {1'b0, holds_q[3:0]} + {1'b0, held_count};
+  assign holds_carry = holds_low[4];
+
+  always_comb begin
+    for (int k = 4; k <= 16; k++) begin
+      holds_ones[k] = &(holds_q[15:4] | (12'hfff << (k - 4)));
+    end
+    holds_sum[3:0] = holds_low[3:0];
+    for (int k = 4; k < 16; k++) begin
+      holds_sum[k] = holds_q[k] ^ (holds_carry & holds_ones[k]);
+    end
+    holds_sum[16] = holds_carry & holds_ones[16];
+  end
 
   // sticky status and PERF registers, where a set wins over a clear
   always_ff @(posedge clk) begin

@@ -19,7 +19,7 @@ package vlsu_pkg;
   localparam int ROB_GROUPS = 64;
 
   // bank
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 24;
   localparam int ENTRY_W = 6;
   localparam int RECORDS = 64;
   localparam int HOLD_DEPTH = 10;

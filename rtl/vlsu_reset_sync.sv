@@ -1,4 +1,5 @@
-// Two-flop reset synchronizer, asynchronous assert and synchronous release
+// Two-flop reset synchronizer. The reset input is sampled as data, so that both its
+// assertion and its release reach the synchronous-reset registers on a clock edge.
 module vlsu_reset_sync (
   input  logic clk,
   input  logic arst_n,
@@ -7,14 +8,9 @@ module vlsu_reset_sync (
 
   logic meta;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      meta <= 1'b0;
-      rst_n <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      rst_n <= meta;
-    end
+  always_ff @(posedge clk) begin
+    meta <= arst_n;
+    rst_n <= meta;
   end
 
 endmodule

@@ -1,8 +1,10 @@
 // Reorder buffer of the top level.
 // Returned gather elements wait in one FIFO per bank, and each bank offers its oldest one to the SRAM of its slot,
-// where a round-robin over the banks picks one write a cycle.
-// A two-bit state per slot records data, error or no element, and a group whose eight slots are all marked is read
-// from every SRAM at once and retired to the register file in allocation order.
+// where a round-robin over the banks picks one write a cycle. The arbiter sees only the SRAM number of each bank's
+// oldest return, held beside it, and the granted element's data follows from the FIFO a cycle later.
+// A two-bit state per slot records data, error or no element. It is written from the registers that drive the
+// SRAM's write port, and a group whose eight slots are all marked is read from every SRAM at once and retired to
+// the register file in allocation order.
 module vlsu_rob
   import vlsu_pkg::*;
 (
@@ -15,8 +17,7 @@ module vlsu_rob
   input  logic [TAG_W-1:0]                       start_tag,
   input  logic [2:0]                             start_last_group,
 
-  // slots without a returning element
-  input  logic                                   mark_valid,
+  // slots without a returning element (no lane set when there is no mark)
   input  logic [5:0]                             mark_row,
   input  logic [7:0]                             mark_lanes,
   input  logic [7:0]                             mark_error,
@@ -46,7 +47,6 @@ module vlsu_rob
   output logic                                   cache_error
 );
 
-  localparam int RET_W = 1 + SLOT_W + 64;
   localparam int BANKS = NUM_BANKS;
   localparam int SRAMS = ROB_SLOTS / ROB_GROUPS;
   localparam int RET_PTR_W = $clog2(RET_CREDITS);
@@ -71,31 +71,51 @@ module vlsu_rob
   endfunction
 
   // return buffers
-  logic [BANKS-1:0]                 head_valid;
-  logic [BANKS-1:0][RET_W-1:0]      head;
+  // Returns wait in a FIFO beside their bank, and only the head register, with the SRAM number of the oldest
+  // return, sits beside the write-port arbiter, so the arbiter's loop stays short. The FIFO offers the SRAM number
+  // that the head takes next. It learns of each load into the head from a register, a cycle late, and then offers
+  // the entry after the one loaded, so every signal between the two crosses the strip once a cycle. The rest of a
+  // return (error bit, row and data) is read from the FIFO in the cycle after its grant, when the registered grant
+  // selects it into the SRAM's write registers, and the bank's return credit goes back then.
+  localparam int PAYLOAD_W = 1 + (SLOT_W - 3) + 64;
+
+  logic [BANKS-1:0][SRAMS-1:0]      head_sram;
+  logic [BANKS-1:0][PAYLOAD_W-1:0]  payload;
   logic [BANKS-1:0]                 pop;
+  logic [BANKS-1:0]                 granted;
   logic                             cache_error_q;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_return
-    logic [RET_PTR_W-1:0]            wptr_q;
-    logic [RET_PTR_W-1:0]            rptr_q;
-    logic [RET_PTR_W:0]              count_q;
-    logic [1:0]                      incoming;
-    logic [1:0]                      in_count;
-    logic [RET_PTR_W-2:0]            second_row;
-    logic [RET_W-1:0]                slot0_in;
-    logic [RET_W-1:0]                slot1_in;
-    logic [1:0]                      column_write;
-    logic [1:0][RET_PTR_W-2:0]       column_row;
-    logic [1:0][RET_W-1:0]           column_data;
-    logic [RET_CREDITS-1:0][RET_W-1:0] entry;
-    logic                            credit_q;
+    logic [RET_PTR_W-1:0]              wptr_q;
+    logic [RET_PTR_W-1:0]              rptr_q;
+    logic [RET_PTR_W:0]                count_q;
+    logic [1:0]                        incoming;
+    logic [1:0]                        in_count;
+    logic [RET_PTR_W-2:0]              second_row;
+    logic [1:0]                        column_write;
+    logic [1:0][RET_PTR_W-2:0]         column_row;
+    logic [1:0]                        column_first;
+    logic [1:0][PAYLOAD_W-1:0]         slot_payload;
+    logic [1:0][2:0]                   slot_sram;
+    logic [RET_CREDITS-1:0][2:0]       sram_entry_q;
+    logic [RET_CREDITS-1:0][PAYLOAD_W-1:0] payload_entry;
+    logic [RET_PTR_W-1:0]              load_ptr_q;
+    logic [RET_PTR_W:0]                unloaded_q;
+    logic                              head_loaded_q;
+    logic [2:0]                        next_sram;
+    logic                              next_valid;
+    logic                              credit_q;
 
     assign incoming = ret_valid[b] & {2{rst_n}};
     assign in_count = 2'(incoming[0]) + 2'(incoming[1]);
     assign second_row = wptr_q[RET_PTR_W-1:1] + (RET_PTR_W-1)'(wptr_q[0]);
-    assign slot0_in = {ret_err[b][0], ret_slot[b][0], ret_data[b][0]};
-    assign slot1_in = {ret_err[b][1], ret_slot[b][1], ret_data[b][1]};
+
+    always_comb begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_payload[s] = {ret_err[b][s], ret_slot[b][s][SLOT_W-1:3], ret_data[b][s]};
+        slot_sram[s] = ret_slot[b][s][2:0];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -105,9 +125,9 @@ module vlsu_rob
         credit_q <= 1'b0;
       end else begin
         wptr_q <= wptr_q + RET_PTR_W'(in_count);
-        rptr_q <= rptr_q + RET_PTR_W'(pop[b]);
-        count_q <= count_q + (RET_PTR_W + 1)'(in_count) - (RET_PTR_W + 1)'(pop[b]);
-        credit_q <= pop[b];
+        rptr_q <= rptr_q + RET_PTR_W'(granted[b]);
+        count_q <= count_q + (RET_PTR_W + 1)'(in_count) - (RET_PTR_W + 1)'(granted[b]);
+        credit_q <= granted[b];
         assert (count_q + (RET_PTR_W + 1)'(in_count) <= (RET_PTR_W + 1)'(RET_CREDITS));
       end
     end
@@ -122,37 +142,81 @@ module vlsu_rob
       assign takes_first = (wptr_q[0] == 1'(c));
       assign column_write[c] = takes_first ? (in_count != 2'd0) : (in_count == 2'd2);
       assign column_row[c] = takes_first ? wptr_q[RET_PTR_W-1:1] : second_row;
-      assign column_data[c] = (takes_first & incoming[0]) ? slot0_in : slot1_in;
+      assign column_first[c] = takes_first & incoming[0];
     end
 
     for (genvar k = 0; k < RET_CREDITS; k++) begin : g_entry
-      logic             entry_gclk;
-      logic [RET_W-1:0] entry_q;
+      logic                 entry_write;
+      logic                 entry_gclk;
+      logic [PAYLOAD_W-1:0] entry_q;
+
+      assign entry_write = column_write[k % 2] & (column_row[k % 2] == (RET_PTR_W-1)'(k / 2));
+
+      always_ff @(posedge clk) begin
+        if (entry_write) begin
+          sram_entry_q[k] <= column_first[k % 2] ? slot_sram[0] : slot_sram[1];
+        end
+      end
 
       vlsu_clock_gate u_gate (
         .clk     (clk),
-        .en      (column_write[k % 2] & (column_row[k % 2] == (RET_PTR_W-1)'(k / 2))),
+        .en      (entry_write),
         .test_en (scan_en),
         .gclk    (entry_gclk)
       );
 
       always_ff @(posedge entry_gclk) begin
-        entry_q <= column_data[k % 2];
+        entry_q <= column_first[k % 2] ? slot_payload[0] : slot_payload[1];
       end
 
-      assign entry[k] = entry_q;
+      assign payload_entry[k] = entry_q;
+    end
+
+    assign payload[b] = payload_entry[rptr_q];
+
+    // next SRAM number for the head, past last cycle's load
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_ptr_q <= '0;
+        unloaded_q <= '0;
+      end else begin
+        load_ptr_q <= load_ptr_q + RET_PTR_W'(head_loaded_q);
+        unloaded_q <= unloaded_q + (RET_PTR_W + 1)'(in_count) - (RET_PTR_W + 1)'(head_loaded_q);
+      end
     end
 
     always_comb begin
-      head[b] = '0;
-      for (int k = 0; k < RET_CREDITS; k++) begin
-        if (rptr_q == RET_PTR_W'(k)) begin
-          head[b] = head[b] | entry[k];
-        end
+      if (head_loaded_q) begin
+        next_sram = sram_entry_q[RET_PTR_W'(load_ptr_q + RET_PTR_W'(1))];
+        next_valid = (unloaded_q > (RET_PTR_W + 1)'(1));
+      end else begin
+        next_sram = sram_entry_q[load_ptr_q];
+        next_valid = (unloaded_q != '0);
       end
     end
 
-    assign head_valid[b] = (count_q != '0);
+    // head register beside the arbiter, with its SRAM held decoded (all zero when empty) so that the requests
+    // start from flops
+    logic [SRAMS-1:0]                  head_sram_q;
+    logic                              head_load;
+
+    assign head_load = (pop[b] | ~(|head_sram_q)) & next_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_sram_q <= '0;
+        head_loaded_q <= 1'b0;
+      end else begin
+        if (head_load) begin
+          head_sram_q <= SRAMS'(1) << next_sram;
+        end else if (pop[b]) begin
+          head_sram_q <= '0;
+        end
+        head_loaded_q <= head_load;
+      end
+    end
+
+    assign head_sram[b] = head_sram_q;
   end
 
   always_ff @(posedge clk) begin
@@ -168,26 +232,24 @@ module vlsu_rob
   // write-port arbitration, one port per SRAM
   logic [SRAMS-1:0][BANKS-1:0]      bank_request;
   logic [SRAMS-1:0][BANKS-1:0]      grant;
-  logic [SRAMS-1:0]                 port_write;
-  logic [SRAMS-1:0][RET_W-1:0]      port_data;
+  logic [SRAMS-1:0][BANKS-1:0]      grant_q;
   logic [SRAMS-1:0][1:0]            rr_pointer_q;
   logic [SRAMS-1:0]                 mark_hit;
+  logic [SRAMS-1:0]                 mark_hit_q;
+  logic [5:0]                       mark_row_q;
+  logic [SRAMS-1:0]                 mark_error_q;
 
-  assign mark_hit = mark_lanes & {SRAMS{mark_valid}};
+  assign mark_hit = mark_lanes;
 
-  // Each bank offers its oldest return to the SRAM of its slot. A mark takes the state port of its SRAM for the
-  // cycle, so returns to that SRAM wait.
+  // Each bank offers its oldest return to the SRAM of its slot. A mark takes the state port of its SRAM, so
+  // returns to that SRAM wait. Grants and marks are registered and reach the write registers together a cycle
+  // later.
   always_comb begin
     for (int j = 0; j < SRAMS; j++) begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_request[j][b] = head_valid[b] & (head[b][64 +: 3] == 3'(j)) & ~mark_hit[j];
+        bank_request[j][b] = head_sram[b][j] & ~mark_hit[j];
       end
       grant[j] = round_robin(bank_request[j], rr_pointer_q[j]);
-      port_write[j] = |grant[j];
-      port_data[j] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        port_data[j] = port_data[j] | ({RET_W{grant[j][b]}} & head[b]);
-      end
     end
     for (int b = 0; b < BANKS; b++) begin
       pop[b] = 1'b0;
@@ -201,7 +263,7 @@ module vlsu_rob
     for (int j = 0; j < SRAMS; j++) begin
       if (!rst_n) begin
         rr_pointer_q[j] <= 2'd0;
-      end else if (port_write[j]) begin
+      end else if (|grant[j]) begin
         for (int b = 0; b < BANKS; b++) begin
           if (grant[j][b]) begin
             rr_pointer_q[j] <= 2'(b + 1);
@@ -211,11 +273,53 @@ module vlsu_rob
     end
   end
 
-  // slot states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      mark_hit_q <= '0;
+    end else begin
+      grant_q <= grant;
+      mark_hit_q <= mark_hit;
+    end
+  end
+
+  // last cycle's pops, for the FIFOs beside the banks
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      granted[b] = 1'b0;
+      for (int j = 0; j < SRAMS; j++) begin
+        granted[b] = granted[b] | grant_q[j][b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_row_q <= mark_row;
+    mark_error_q <= mark_error;
+  end
+
+  // write port, the cycle after the grant
+  logic [SRAMS-1:0]                 port_write;
+  logic [SRAMS-1:0][PAYLOAD_W-1:0]  port_data;
+
+  always_comb begin
+    for (int j = 0; j < SRAMS; j++) begin
+      port_write[j] = |grant_q[j];
+      port_data[j] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        port_data[j] = port_data[j] | ({PAYLOAD_W{grant_q[j][b]}} & payload[b]);
+      end
+    end
+  end
+
+  // slot states, written from the write-port registers
   logic [ROB_GROUPS-1:0][SRAMS-1:0][1:0] state_q;
   logic [SRAMS-1:0]                 state_write;
   logic [SRAMS-1:0][5:0]            state_row;
   logic [SRAMS-1:0][1:0]            state_value;
+  logic [SRAMS-1:0]                 state_write_q;
+  logic [SRAMS-1:0][1:0]            state_value_q;
+  logic [SRAMS-1:0][5:0]            sram_waddr_q;
   logic [SRAMS-1:0][ROB_GROUPS-1:0] write_row_hit;
   logic [ROB_GROUPS-1:0]            retire_row_hit;
   logic [ROB_GROUPS-1:0]            clear_row;
@@ -224,17 +328,29 @@ module vlsu_rob
 
   always_comb begin
     for (int j = 0; j < SRAMS; j++) begin
-      state_write[j] = mark_hit[j] | port_write[j];
-      state_row[j] = mark_hit[j] ? mark_row : port_data[j][64 + 3 +: 6];
-      if (mark_hit[j]) begin
-        state_value[j] = mark_error[j] ? LANE_ERROR : LANE_NONE;
+      state_write[j] = mark_hit_q[j] | port_write[j];
+      state_row[j] = mark_hit_q[j] ? mark_row_q : port_data[j][64 +: 6];
+      if (mark_hit_q[j]) begin
+        state_value[j] = mark_error_q[j] ? LANE_ERROR : LANE_NONE;
       end else begin
-        state_value[j] = port_data[j][RET_W-1] ? LANE_ERROR : LANE_DATA;
+        state_value[j] = port_data[j][PAYLOAD_W-1] ? LANE_ERROR : LANE_DATA;
       end
     end
-    for (int j = 0; j < SRAMS; j++) begin
-      write_row_hit[j] = state_write[j] ? (ROB_GROUPS'(1) << state_row[j]) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_write_q <= '0;
+    end else begin
+      state_write_q <= state_write;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    state_value_q <= state_value;
+  end
+
+  always_comb begin
     retire_row_hit = retire_q ? (ROB_GROUPS'(1) << retire_row_q) : '0;
     clear_row = retire_row_hit | {ROB_GROUPS{~rst_n}};
   end
@@ -245,7 +361,7 @@ module vlsu_rob
         if (clear_row[r]) begin
           state_q[r][j] <= LANE_EMPTY;
         end else if (write_row_hit[j][r]) begin
-          state_q[r][j] <= state_value[j];
+          state_q[r][j] <= state_value_q[j];
         end
       end
     end
@@ -255,7 +371,6 @@ module vlsu_rob
   logic                             read_q;
   logic [5:0]                       read_row_q;
   logic [SRAMS-1:0]                 sram_wen_q;
-  logic [SRAMS-1:0][5:0]            sram_waddr_q;
   logic [SRAMS-1:0][63:0]           sram_wdata_q;
   logic [SRAMS-1:0][63:0]           sram_rdata;
 
@@ -270,17 +385,20 @@ module vlsu_rob
   for (genvar j = 0; j < SRAMS; j++) begin : g_sram
     logic write_gclk;
 
+    // A mark loads the row too, for the slot state. The SRAM ignores it, since its write enable stays low.
     vlsu_clock_gate u_gate (
       .clk     (clk),
-      .en      (|bank_request[j]),
+      .en      (state_write[j]),
       .test_en (scan_en),
       .gclk    (write_gclk)
     );
 
     always_ff @(posedge write_gclk) begin
-      sram_waddr_q[j] <= port_data[j][64 + 3 +: 6];
+      sram_waddr_q[j] <= state_row[j];
       sram_wdata_q[j] <= port_data[j][63:0];
     end
+
+    assign write_row_hit[j] = state_write_q[j] ? (ROB_GROUPS'(1) << sram_waddr_q[j]) : '0;
 
     vlsu_sram_64x64 u_sram (
       .clk   (clk),
@@ -314,6 +432,7 @@ module vlsu_rob
   logic                             data_valid_q;
   logic [5:0]                       data_row_q;
   logic [SRAMS-1:0][1:0]            issue_state;
+  logic [ROB_GROUPS-1:0]            row_complete;
   logic                             complete;
   logic [SRAMS-1:0][1:0]            read_state_q;
   logic [SRAMS-1:0][1:0]            group_state;
@@ -333,11 +452,15 @@ module vlsu_rob
     end
   end
 
+  // Each row is checked for completeness before the read pointer picks one.
   always_comb begin
-    complete = 1'b1;
-    for (int j = 0; j < SRAMS; j++) begin
-      complete = complete & (issue_state[j] != LANE_EMPTY);
+    for (int r = 0; r < ROB_GROUPS; r++) begin
+      row_complete[r] = 1'b1;
+      for (int j = 0; j < SRAMS; j++) begin
+        row_complete[r] = row_complete[r] & (state_q[r][j] != LANE_EMPTY);
+      end
     end
+    complete = row_complete[read_pointer_q];
   end
 
   // output register and its skid register
@@ -390,14 +513,11 @@ module vlsu_rob
     end
   end
 
+  // The read row and its states load in every cycle, since they are used only behind a read. This keeps rf_ready,
+  // which arrives late, to a single select.
   always_ff @(posedge clk) begin
-    if (reject) begin
-      read_row_q <= expect_q;
-      read_state_q <= group_state;
-    end else if (issue) begin
-      read_row_q <= read_pointer_q;
-      read_state_q <= issue_state;
-    end
+    read_row_q <= reject ? expect_q : read_pointer_q;
+    read_state_q <= reject ? group_state : issue_state;
     data_row_q <= read_row_q;
     group_state <= read_state_q;
   end

@@ -42,7 +42,7 @@ module vlsu_seqif
   output logic [TAG_W-1:0]       beat_tag,
   output logic [5:0]             beat_group,
   output logic [63:0]            beat_base,
-  output logic [61:0]            beat_stride,
+  output logic [62:0]            beat_stride,
   output logic [255:0]           beat_operand,
   output logic [255:0]           beat_data,
   output logic [LANES-1:0]       beat_mask,
@@ -70,11 +70,10 @@ module vlsu_seqif
   logic [VL_W-2:0]      vl_low;
   logic [VL_W-1:0]      vl_clamped;
   logic [3:0]           beats_minus_one;
-  logic [3:0]           groups_needed;
+  logic [8:0]           groups_needed;
   logic [3:0]           this_beat;
   logic [3:0]           this_last_beat;
   logic                 is_last;
-  logic [3:0]           gather_groups;
   logic                 op_open_next;
   logic                 beat_valid_next;
   logic                 room_next;
@@ -100,7 +99,14 @@ module vlsu_seqif
   assign vl_low = seq_vl[VL_W-2:0];
   assign vl_clamped = vl_full ? VL_W'(VLMAX) : seq_vl;
   assign beats_minus_one = vl_full ? 4'd15 : ((vl_low == '0) ? 4'd0 : 4'((vl_low - 6'd1) >> 2));
-  assign groups_needed = vl_full ? 4'd8 : (4'(vl_low[5:3]) + 4'(|vl_low[2:0]));
+
+  // Groups of the gather as a one-hot count: vl / 8 rounded up, or 8 for a full vl.
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      groups_needed[n] = ~vl_full & (|vl_low[2:0] ? (n > 0) && (vl_low[5:3] == 3'(n - 1)) : (vl_low[5:3] == 3'(n)));
+    end
+    groups_needed[8] = vl_full | ((vl_low[5:3] == 3'd7) & (|vl_low[2:0]));
+  end
 
   // beat position
   assign this_beat = is_first ? 4'd0 : next_beat_q;
@@ -132,15 +138,50 @@ module vlsu_seqif
   end
 
   // reorder groups
-  assign gather_groups = (accept & is_first & ~seq_scatter) ? groups_needed : 4'd0;
+  // The room check and both counters are formed for every group count a gather can take, so that the port's vl
+  // picks one of them. The counters take the count registered in the cycle before the first beat is taken, when
+  // its room check looked at the same header, so that only the handshake arrives late at them.
+  logic [8:0]           needed_q;
+  logic                 gather_start;
+  logic [6:0]           free_base;
+  logic [8:0][6:0]      free_after;
+  logic [8:0][5:0]      alloc_after;
+  logic [8:0]           fit_after;
+  logic [6:0]           free_taken;
+  logic [5:0]           alloc_taken;
+
+  assign gather_start = accept & is_first & ~seq_scatter;
+  assign free_base = groups_free_q + 7'(group_retired);
+
+  always_comb begin
+    free_taken = '0;
+    alloc_taken = '0;
+    groups_fit = 1'b0;
+    for (int n = 0; n <= 8; n++) begin
+      free_after[n] = free_base - 7'(n);
+      alloc_after[n] = alloc_group_q + 6'(n);
+      fit_after[n] = (7'(n) <= groups_free_q);
+      if (groups_needed[n]) begin
+        groups_fit = groups_fit | fit_after[n];
+      end
+      if (needed_q[n]) begin
+        free_taken = free_taken | free_after[n];
+        alloc_taken = alloc_taken | alloc_after[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    needed_q <= groups_needed;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       groups_free_q <= 7'(ROB_GROUPS);
       alloc_group_q <= 6'd0;
     end else begin
-      groups_free_q <= groups_free_q - 7'(gather_groups) + 7'(group_retired);
-      alloc_group_q <= alloc_group_q + 6'(gather_groups);
+      groups_free_q <= gather_start ? free_taken : free_base;
+      alloc_group_q <= gather_start ? alloc_taken : alloc_group_q;
     end
   end
 
@@ -148,7 +189,6 @@ module vlsu_seqif
   assign op_open_next = accept ? ~is_last : op_open_q;
   assign beat_valid_next = accept | (beat_valid & ~beat_take);
   assign room_next = ~beat_valid_next | pipe_room;
-  assign groups_fit = (7'(groups_needed) <= groups_free_q);
   assign first_ok = seq_valid & enable & ~busy_q[seq_tag] & (seq_scatter | groups_fit);
   assign ready_next = banks_ready_q & room_next & (op_open_next | (~accept & first_ok));
 
@@ -202,14 +242,15 @@ module vlsu_seqif
     beat_tag <= seq_tag;
     beat_group <= alloc_group_q;
     beat_base <= seq_base;
-    stride_q <= seq_stride;
+    stride_q <= seq_indexed ? 64'd0 : seq_stride;
   end
 
   // Lane operands hold the index of an indexed operation, or i * stride of a strided one, so that the first
-  // address stage starts its adders straight from this register.
+  // address stage starts its adders straight from this register. An indexed operation keeps a zero stride, which
+  // leaves its running address at the base and the third term of lane 3 at zero.
   assign op_indexed = is_first ? seq_indexed : beat_indexed;
   assign op_stride = is_first ? seq_stride : stride_q;
-  assign beat_stride = stride_q[61:0];
+  assign beat_stride = stride_q[62:0];
   assign stride_operand = {op_stride, {op_stride[62:0], 1'b0}, op_stride, 64'd0};
   assign operand_load = accept;
 

@@ -11,3 +11,9 @@ top-a0-place-2,vlsu,place_global,-694.1,-703829.9,-9.4,,,8018,81.3,46956
 top-a0-place-3,vlsu,place,-551.4,-606480.3,-9.5,,,8534,81.9,51258
 top-a0-place-4,vlsu,place,-524.8,-562273.4,-9.2,,,8530,81.8,51233
 top-a0-place-5,vlsu,place,-508.8,-560300.0,-9.2,,,8532,81.8,51282
+bank-a0-place-8,vlsu_bank,place,-4.4,-9.3,-9.2,,,6154,53.2,37410
+bank-a0-place-9,vlsu_bank,place,-25.1,-431.1,-10.7,,,6151,55.2,37464
+top-a0-place-6,vlsu,failed in place_global,,,,,,,,
+top-a0-place-7,vlsu,place,36.3,0.0,-9.1,,,8731,82.0,53411
+top-a0-place-8,vlsu,place,23.1,0.0,-9.1,,,8775,82.1,53662
+top-a0-place-9,vlsu,place,41.0,0.0,-9.1,,,8744,82.0,53488

@@ -504,6 +504,8 @@ proc chain_successors {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* [$master getName]] && $pin eq "SI"} {
         lappend found $iterm
+      } elseif {[string match DLL* [$master getName]] && $pin eq "D"} {
+        lappend found $iterm
       } elseif {[$master getName] eq "vlsu_bank" && [string match scan_in* $pin]} {
         lappend found $iterm
       } elseif {[pass_through $master]} {
@@ -512,6 +514,32 @@ proc chain_successors {net} {
     }
   }
   return $found
+}
+
+# The clock port behind an instance's clock pin, through clock gates and buffers
+proc clock_port {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm clk]
+  }
+  set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] getFirstInput]
+    }
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return ""
 }
 
 # The port that drives a net through buffers and inverters, with the number of inversions
@@ -550,6 +578,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops 0
   set banks {}
   set ended ""
+  set clock ""
+  set latched 0
   while {$ended eq ""} {
     set next [chain_successors $net]
     if {![llength $next]} {
@@ -570,6 +600,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set inst [$term getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set latched 1
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    set flop_clock [clock_port $inst]
+    if {$clock ne "" && $flop_clock ne $clock && !$latched} {
+      lappend faults "chain $chain passes from $clock to $flop_clock at [$inst getName] without a lock-up latch"
+    }
+    set clock $flop_clock
+    set latched 0
     set visit $inst
     if {[[$inst getMaster] getName] eq "vlsu_bank"} {
       regexp {\[(\d+)\]} [[$term getMTerm] getName] -> bit
@@ -601,14 +642,54 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
+# A plain flop may stand only in a reset synchronizer: its D comes from a
+# reset port, or from the first flop of such a pair, through buffers and inverters.
+proc driving_flop {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![pass_through [$inst getMaster]]} {
+      return ""
+    }
+    set net [[$inst getFirstInput] getNet]
+  }
+  return ""
+}
+
+# The bank registers its rst_n pin as a plain synchronous input, so only the
+# top has synchronizers.
+set reset_ports [expr {[dict get $target partition] ? {} : {rst_n axi_rst_n}}]
+
+proc synchronizer_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {[lindex [driving_port $net] 0] in $::reset_ports} {
+    return 1
+  }
+  set before [driving_flop $net]
+  if {$before ne "" && [lindex [driving_port [[$before findITerm D] getNet]] 0] in $::reset_ports} {
+    return 2
+  }
+  return 0
+}
+
 set scan_flops 0
 set plain_flops {}
 set synchronizers 0
+set scan_synchronizers {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
-  } elseif {[string match DFFASR* $master]} {
+    if {[synchronizer_stage $inst]} {
+      lappend scan_synchronizers [$inst getName]
+    }
+  } elseif {[regexp {^DFF} $master] && [synchronizer_stage $inst]} {
     incr synchronizers
   } elseif {[regexp {^DFF} $master]} {
     lappend plain_flops [$inst getName]
@@ -651,6 +732,9 @@ if {!$before_stitching || !$unstitched} {
   if {[llength $plain_flops]} {
     lappend faults "[llength $plain_flops] flops are not scan flops ([join [lrange $plain_flops 0 2] {, }])"
   }
+  if {[llength $scan_synchronizers]} {
+    lappend faults "reset synchronizer flops are scan flops ([join $scan_synchronizers {, }])"
+  }
   if {$off_chain} {
     lappend faults "$off_chain scan flops lie on no chain"
   }
@@ -675,19 +759,21 @@ if {$highest < 1} {
   lappend faults "signal routing on levels $lowest to $highest, target M1 to M$signal_layer"
 }
 
+# Supply pins may reach the level's top supply layer, signal pins only its signal layers.
 set high_pins {}
 foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $top_layer : $signal_layer}]
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
       set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [layer_level $layer] > $signal_layer} {
+      if {$layer ne "NULL" && [layer_level $layer] > $limit} {
         lappend high_pins "[$bterm getName] on [$layer getName]"
       }
     }
   }
 }
 if {[llength $high_pins]} {
-  lappend faults "[llength $high_pins] pins above M$signal_layer: [join [lrange $high_pins 0 2] {, }]"
+  lappend faults "[llength $high_pins] pins above their layers: [join [lrange $high_pins 0 2] {, }]"
 }
 
 proc via_top_level {object} {
@@ -741,6 +827,6 @@ if {$high_wires} {
 if {$high_supply} {
   lappend faults "$high_supply supply shapes above M$top_layer"
 }
-verdict routing_layers $faults "signal M$lowest to M$highest, pins at most M$signal_layer, $signal_wires routed signal nets, supply at most M$top_layer"
+verdict routing_layers $faults "signal M$lowest to M$highest, signal pins at most M$signal_layer, $signal_wires routed signal nets, supply at most M$top_layer"
 
 finish

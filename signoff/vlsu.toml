@@ -16,6 +16,13 @@ lef = "build/vlsu_bank/views/vlsu_bank.lef"
 gds = "build/vlsu_bank/final/vlsu_bank.gds"
 lib = { slow = "build/vlsu_bank/views/vlsu_bank_ss.lib", fast = "build/vlsu_bank/views/vlsu_bank_ff.lib", typical = "build/vlsu_bank/views/vlsu_bank_tt.lib" }
 
+# The axi_clk flops take a scan chain of their own, which a lock-up latch hands on to the
+# clk flops of bank 0.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_axi_clk"]
+reason = "lock-up latch between the axi_clk and clk segments of scan chain 7"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vlsu.func.sdc"]

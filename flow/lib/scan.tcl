@@ -1,15 +1,69 @@
 # Scan: flop swap and chain stitching by odb
 
 # Each DFFHQNx<n> becomes SDFHx<n> of the same Vt, with the same name, place
-# and nets, and its SE on the enable. The reset synchronizers are
-# asynchronous-reset flops of another family, so they stay out.
-proc swap_scan_flops {enable_port} {
+# and nets, and its SE on the enable. The reset synchronizers stay plain
+# flops and out of the chains: they are found by structure, as the flop
+# whose D comes from a reset port through buffers and inverters, and the
+# flop behind it.
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc synchronizer_flops {reset_ports} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set found {}
+  set sources $reset_ports
+  foreach stage {first second} {
+    set stage_flops {}
+    foreach inst $flops {
+      if {[net_source [[$inst findITerm D] getNet]] in $sources} {
+        lappend stage_flops [$inst getName]
+      }
+    }
+    set found [concat $found $stage_flops]
+    set sources $stage_flops
+  }
+  return $found
+}
+
+proc swap_scan_flops {enable_port reset_ports} {
+  set synchronizers [synchronizer_flops $reset_ports]
+  puts "reset synchronizer flops: [join $synchronizers {, }]"
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [[$block findBTerm $enable_port] getNet]
   set swapped 0
   foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+      continue
+    }
+    if {[$inst getName] in $synchronizers} {
       continue
     }
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -144,4 +198,50 @@ proc remove_dangling_drivers {net} {
     odb::dbNet_destroy $net
     set net $upstream
   }
+}
+
+# The clock port behind a flop's clock pin, through clock gates and buffers
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock port behind [$inst getName]"
+}
+
+# A low-transparent latch on the launching clock, placed beside the last
+# flop of a chain segment, between that flop and the sink pin. It returns
+# the latch's D pin, which then takes the chain in place of the sink.
+proc lockup_latch {sink clock_port near} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_$clock_port]
+  [$latch findITerm CLK] connect [[$block findBTerm $clock_port] getNet]
+  set net [odb::dbNet_create $block scan_lockup_${clock_port}_q]
+  [$latch findITerm Q] connect $net
+  $sink disconnect
+  $sink connect $net
+  set box [$near getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  $latch setPlacementStatus PLACED
+  return [$latch findITerm D]
 }

@@ -13,7 +13,7 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   # Scan flops, sized in before placement
-  swap_scan_flops scan_en
+  swap_scan_flops scan_en {rst_n axi_rst_n}
 
   # Timing- and routability-driven placement
   global_placement -timing_driven -routability_driven -density $place_density \
@@ -22,13 +22,31 @@ if {$step eq "global"} {
   # Chains in placement order
   # The top's own segment of chain i runs from scan_in[i] on the north edge
   # down the strip and back to bank 0, which passes the chain on from bank
-  # to bank and out at scan_out[i].
+  # to bank and out at scan_out[i]. The axi_clk flops take the last chain
+  # alone, and a lock-up latch on axi_clk hands it to the clk flops of bank
+  # 0, since the two clocks reach their ports with no set skew in shift.
   set block [ord::get_db_block]
   set first_bank [$block findInst u_bank0]
+  set core_flops {}
+  set axi_flops {}
+  foreach inst [scan_flops] {
+    if {[clock_source $inst] eq "axi_clk"} {
+      lappend axi_flops $inst
+    } else {
+      lappend core_flops $inst
+    }
+  }
+  set orders [chain_order $core_flops [expr {$scan_chains - 1}] $scan_band x 1]
+  lappend orders [lindex [chain_order $axi_flops 1 $scan_band x 1] 0]
+  set last [expr {$scan_chains - 1}]
   set chain 0
-  foreach flops [chain_order [scan_flops] $scan_chains $scan_band x 1] {
+  foreach flops $orders {
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    stitch_chain $source [$first_bank findITerm "scan_in\[$chain\]"] $flops
+    set sink [$first_bank findITerm "scan_in\[$chain\]"]
+    if {$chain == $last} {
+      set sink [lockup_latch $sink axi_clk [lindex $flops end]]
+    }
+    stitch_chain $source $sink $flops
     puts "chain $chain: [llength $flops] flops"
     incr chain
   }

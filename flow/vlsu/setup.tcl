@@ -22,7 +22,10 @@ set synth_vts {LVT RVT}
 set flop_vt LVT
 set synth_macros [list $sram]
 set synth_blackboxes [list $bank]
-set clock_period_ps 1111
+# ABC maps toward the logic budget of a register-to-register path: 1,111 ps less
+# 30 ps uncertainty, 5% derate, about 90 ps clock to output, 40 ps scan-flop setup
+# and a tenth for wires and repair buffers
+set logic_delay_ps 820
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set tie_high {TIEHIx1_ASAP7_75t_L H}

@@ -13,7 +13,7 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   # Scan flops, sized in before placement
-  swap_scan_flops scan_en
+  swap_scan_flops scan_en {}
 
   # Timing- and routability-driven placement
   global_placement -timing_driven -routability_driven -density $place_density \
