@@ -120,3 +120,8 @@ clean-bank:
 
 clean-top:
 	rm -rf $(TOP)/synth $(TOP)/*.odb $(TOP)/reports $(TOP)/logs
+
+# Own checks: scan shift and four-state simulations, then sign-off with flat timing and
+# the level targets
+include scripts/checks.mk
+include scripts/signoff.mk

@@ -4,7 +4,7 @@ Design review
 The architecture was reviewed before design work against concrete cases, and each finding
 below was shown with a failing case and has been fixed in the specification or answered
 with a reason. DR-10 is a later change to the bank's input, found in stalled traffic. Bench
-runs are named by their plusargs. None has run yet.
+runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +110,78 @@ runs are named by their plusargs. None has run yet.
        slots first, and held elements are accepted only into slots left free.
      - +test=verdict_latency (stalled traffic), passes on commit 7a28543. The compare-and-allocate model in
        Protocol models.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Each held for
+the plan as first written. The table gives the case in short, what the design does about
+it, and the test or check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-1
+     - A 64-element gather with all elements in one line fills a 32-entry record store
+       before its end marker arrives. Its one open entry is never closed, since the
+       instruction still has elements and the entry table is not full, so no line is
+       fetched, no record drains and the bank hangs.
+     - high
+     - Already handled. A gather element that finds no free record, like an element
+       that finds no free entry, is held and closes every open entry, so their lines go
+       to the cache and free records. The record store holds 64 records.
+     - +test=coalesced_gather (an older gather holds 8 or 40 records while its response
+       waits, then a 64-element one-line gather in the same bank, and a 64-line gather
+       that overfills the entry table), passes
+   * - SR-2
+     - Elements E0 to E3 leave for one bank in consecutive cycles and E0 overlaps an
+       older scatter. With registered partition outputs the crossbar learns of the hold
+       late, overwrites E2, and E1 gets its verdict nine cycles after dispatch.
+     - high
+     - Already handled by DR-10. The bank's hold buffer takes everything in flight, the
+       registered in_stall stops dispatch, and each element behind the held one gets its
+       own held verdict at edge 4.
+     - +test=verdict_latency (five variants of four elements behind one held by an
+       unsent scatter: PERF_HOLDS exactly 4, PERF_VLAT exactly 6, data against the
+       reference model), passes
+   * - SR-3
+     - An error bit is set and software clears it. The clear is a two-cycle level, and a
+       new error in the first of those cycles wins over the clear, but the second cycle
+       clears it again, so the new error is lost.
+     - medium
+     - Already handled. The core applies a clear once, in the first clk cycle of its
+       level, and a set wins over a clear at the same edge. The interface now gives the
+       edges at which an element error sets its bit and a clear is applied.
+     - +test=error_status (range and align errors swept across the clear cycle by
+       cycle, cleared up to two cycles before it and kept from one cycle before on; the
+       check fails on a copy that applies the clear in both cycles), passes
+   * - SR-4
+     - rst_n falls just before a clk edge during retirement. An asynchronously asserted
+       synchronizer output reaches some synchronous-reset registers before the edge and
+       others after it, so rf_valid can stay 1 for a cycle with its lane mask already
+       cleared. RTL simulation and a maximum-delay constraint on the port both pass.
+     - high
+     - Fixed. Both synchronizers sample their reset input as data, so assertion and
+       release reach the logic on a clock edge, two edges later than before. The reset
+       fan-out is now an ordinary timed path, and the specification requires both clocks
+       to run while a reset is held.
+     - Timing of the reset fan-out, +467.6 ps at SS after placement (run top-a0-place-9),
+       and the reset runs of the bench against the new edge counts
+   * - SR-5
+     - In shift, a clk flop feeds the scan input of an axi_clk flop in vlsu_csr. The two
+       clocks enter by their own ports, and 50 ps of skew between them makes the axi_clk
+       flop capture the new bit. Scan timing and shift simulation assume aligned clocks.
+     - high
+     - Fixed. The top's axi_clk flops form the top segment of chain 7 alone, and a
+       lock-up latch on axi_clk passes that segment on to bank 0. The reset synchronizers
+       stay out of the chains.
+     - The floorplan and scan check, which fails a chain that changes clock without a
+       lock-up latch (seen to fail with the latch removed), and the scan-shift simulation
+       of the top
+

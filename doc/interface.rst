@@ -201,7 +201,7 @@ Register-file interface
      - out
      - 1
      - clk
-     - last group of the gather
+     - last group of the gather, 0 from reset until the first transfer
    * - rf_mask
      - out
      - 8
@@ -511,6 +511,14 @@ only when wstrb[0] is 1.
 ERR_STATUS holds sticky bits in the core domain, reset by rst_n and kept through an AXI
 reset. RANGE and ALIGN are set by an element with that error, and CACHE by a response beat
 with rsp_err. Writing 1 to a bit with wstrb[0] set clears it.
+
+The clear is applied at the third rising edge of clk after the axi_clk edge that takes the
+later of the write's address and data transfers. In an otherwise idle block, an element's
+RANGE or ALIGN error sets its bit at the fourth rising edge of clk after the edge that takes
+its beat. A set wins over a clear at the same edge, so an error whose beat is taken one clk
+cycle before that axi_clk edge, or later, is kept, and one taken two or more cycles before
+it is cleared. The CACHE bit's timing depends on the line store's read arbitration and is
+not given.
 
 PERF_VLAT and PERF_HOLDS live in the core domain, are reset by rst_n and are kept through an
 AXI reset. A write to either with any strobe set clears it. PERF_VLAT holds the largest

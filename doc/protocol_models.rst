@@ -247,7 +247,9 @@ that throughput, at the price of a port change and twice the completion updates 
 Test: the scenario above at the bank's ports, with response beat 0 of the gather's line
 registered in the cycle the first scatter element (in SRAM 0 or 1, not overlapping the
 gather) is at allocation and a pair dispatched right behind it. The bench checks at most
-two verdicts a cycle, a first verdict at edge 4 for every element and one accept each.
+two verdicts a cycle, a first verdict at edge 4 for every element and one accept each. It
+runs in +test=line_store_ports, with the response swept over 12 cycles so that three first
+verdicts fall due in one cycle.
 
 Release order
 ~~~~~~~~~~~~~
@@ -271,7 +273,7 @@ Test: reset in mid-traffic with a write half sent, a read open and credits in fl
 the bench's cache bank leaving reset one cycle before the bank, then a scatter and a gather
 in the first cycle after bank_ready rises. The cache model flags any beat that reaches it
 in reset. Credits at both ends must come back to their initial counts, and the read must be
-answered once with its own tag.
+answered once with its own tag. It runs in +test=core_reset.
 
 Design review finding DR-5 is reproduced by a copy of the model in which the cache bank
 keeps its state through reset: a half-sent line stays in its buffer while the bank starts
@@ -288,7 +290,8 @@ gets the old row. FILLED must be set at the edge the last beat's write is loaded
 flops, or later.
 
 Test: a gather whose last response beat arrives with a return credit free, so that its
-head record is read in the first possible cycle. The returned data must equal the line.
+head record is read in the first possible cycle. The returned data must equal the line. It
+runs in +test=coalesced_gather, with gathers of words 6 and 7 reusing one entry.
 
 Decisions taken in the models
 -----------------------------

@@ -516,9 +516,10 @@ The bank is sized from its cell area at 56% utilization, counting standard cells
 macros over the core area. At 26,000 cells we estimate 4,400 um2 of standard cells after
 scan insertion and repair, and the eight SRAMs add 8 x 234 = 1,873 um2. The core then needs
 (4,400 + 1,873) / 0.56 = 11,200 um2, which is a square of 105.8 um, so we plan 106 x 106 um.
-The cell area is to be measured by trial synthesis, after which ENTRIES is set (32 planned,
-24 to 48 allowed) to bring the bank nearest 26,000 cells, and the outline is fixed at RTL
-freeze from the measured area.
+Trial synthesis gave about 30,200 cells at 24 entries, 35,500 at 32 and 46,300 at 48,
+without scan or buffering, so ENTRIES is set to 24, the value nearest 26,000 cells within
+the allowed 24 to 48. The bank is still above the plan's size (34,561 cells at synthesis in
+run bank-a0-place-9), and the outline is fixed at RTL freeze from the measured area.
 
 Inside the bank, the crossbar, verdict, sent and return pins, with clk, rst_n and scan_en,
 are on the west edge, and the cache port is on the east edge. scan_in is on the north edge

@@ -11,6 +11,8 @@ module bank_alloc
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                                  checks_on,
 
   // evaluation window
   input  bank_element_t [1:0]                   window,
@@ -362,15 +364,15 @@ module bank_alloc
   // decision invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((coalesce[0] & (coalesce[0] - 1'b1)) == '0);
-      assert ((coalesce[1] & (coalesce[1] - 1'b1)) == '0);
-      assert ((write_first & (write_first - 1'b1)) == '0);
-      assert ((write_second & (write_second - 1'b1)) == '0);
-      assert (!(accept_second && new_first && new_second) || second_free != '0);
-      assert (alloc_first == '0 || alloc_second == '0 || (|(alloc_first & EVEN)) != (|(alloc_second & EVEN)));
-      assert ((alloc_first & alloc_second) == '0);
-      assert (!(accept_first && accept_second && window[1].scatter && window[0].word == window[1].word)
-              || index_first == index_second);
+      assert (!checks_on || ((coalesce[0] & (coalesce[0] - 1'b1)) == '0));
+      assert (!checks_on || ((coalesce[1] & (coalesce[1] - 1'b1)) == '0));
+      assert (!checks_on || ((write_first & (write_first - 1'b1)) == '0));
+      assert (!checks_on || ((write_second & (write_second - 1'b1)) == '0));
+      assert (!checks_on || (!(accept_second && new_first && new_second) || second_free != '0));
+      assert (!checks_on || (alloc_first == '0 || alloc_second == '0 || (|(alloc_first & EVEN)) != (|(alloc_second & EVEN))));
+      assert (!checks_on || ((alloc_first & alloc_second) == '0));
+      assert (!checks_on || (!(accept_first && accept_second && window[1].scatter && window[0].word == window[1].word)
+                             || index_first == index_second));
     end
   end
 

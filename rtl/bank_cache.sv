@@ -9,6 +9,8 @@ module bank_cache
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                                  checks_on,
   input  logic                                  scan_en,
 
   // entry table
@@ -323,9 +325,9 @@ module bank_cache
   // credit and beat bookkeeping
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (credits <= 4'(REQ_CREDITS));
-      assert (!response_valid || !response_last || response_beat == 2'd3);
-      assert (!response_valid || response_tag < 6'(ENTRIES));
+      assert (!checks_on || (credits <= 4'(REQ_CREDITS)));
+      assert (!checks_on || (!response_valid || !response_last || response_beat == 2'd3));
+      assert (!checks_on || (!response_valid || response_tag < 6'(ENTRIES)));
     end
   end
 

@@ -8,6 +8,8 @@ module bank_entries
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                                checks_on,
   input  logic                                scan_en,
 
   // allocation stage
@@ -187,14 +189,14 @@ module bank_entries
     // writers stay within their own states
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!alloc_new[e] || state[e] == ENTRY_FREE);
-        assert (!(write_first[e] || write_second[e]) || alloc_new[e] || state[e] == ENTRY_OPEN);
-        assert (count_up == 2'd0 || count_down == 2'd0);
-        assert (!send_start[e] || state[e] == ENTRY_CLOSED);
-        assert (!send_done[e] || state[e] == ENTRY_SENDING);
-        assert (!fill_done[e] || state[e] == ENTRY_REQUESTED);
-        assert (count_down == 2'd0 || state[e] == ENTRY_FILLED);
-        assert (COUNT_W'(count_down) <= entry_count[e]);
+        assert (!checks_on || (!alloc_new[e] || state[e] == ENTRY_FREE));
+        assert (!checks_on || (!(write_first[e] || write_second[e]) || alloc_new[e] || state[e] == ENTRY_OPEN));
+        assert (!checks_on || (count_up == 2'd0 || count_down == 2'd0));
+        assert (!checks_on || (!send_start[e] || state[e] == ENTRY_CLOSED));
+        assert (!checks_on || (!send_done[e] || state[e] == ENTRY_SENDING));
+        assert (!checks_on || (!fill_done[e] || state[e] == ENTRY_REQUESTED));
+        assert (!checks_on || (count_down == 2'd0 || state[e] == ENTRY_FILLED));
+        assert (!checks_on || (COUNT_W'(count_down) <= entry_count[e]));
       end
     end
 

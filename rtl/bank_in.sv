@@ -11,6 +11,8 @@ module bank_in
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                                  checks_on,
   input  logic                                  scan_en,
 
   // crossbar slots
@@ -437,18 +439,18 @@ module bank_in
   // buffer invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (HOLD_FIFO == 1 << HOLD_PTR_W);
-      assert (fifo_count <= (HOLD_PTR_W + 1)'(HOLD_FIFO));
-      assert (fifo_busy == (fifo_count != '0));
-      assert (odd_pick == HALF'(1) << read_ptr[HOLD_PTR_W-1:1]);
-      assert (even_pick == HALF'(1) << (read_ptr[HOLD_PTR_W-1:1] + (HOLD_PTR_W - 1)'(read_ptr[0])));
-      assert (fifo_many == (fifo_count > (HOLD_PTR_W + 1)'(1)));
-      assert (!consumed[1] || consumed[0]);
-      assert (!window_valid[1] || window_valid[0]);
-      assert (!input_valid[1] || (input_valid[0] && !input_end[0] && !input_end[1]));
-      assert (!window_first || arrival_valid == 2'b00);
-      assert (!(window_valid[0] && window_valid[1]) || window[0].end_marker || window[1].end_marker
-              || window[0].itag == window[1].itag);
+      assert (!checks_on || (HOLD_FIFO == 1 << HOLD_PTR_W));
+      assert (!checks_on || (fifo_count <= (HOLD_PTR_W + 1)'(HOLD_FIFO)));
+      assert (!checks_on || (fifo_busy == (fifo_count != '0)));
+      assert (!checks_on || (odd_pick == HALF'(1) << read_ptr[HOLD_PTR_W-1:1]));
+      assert (!checks_on || (even_pick == HALF'(1) << (read_ptr[HOLD_PTR_W-1:1] + (HOLD_PTR_W - 1)'(read_ptr[0]))));
+      assert (!checks_on || (fifo_many == (fifo_count > (HOLD_PTR_W + 1)'(1))));
+      assert (!checks_on || (!consumed[1] || consumed[0]));
+      assert (!checks_on || (!window_valid[1] || window_valid[0]));
+      assert (!checks_on || (!input_valid[1] || (input_valid[0] && !input_end[0] && !input_end[1])));
+      assert (!checks_on || (!window_first || arrival_valid == 2'b00));
+      assert (!checks_on || (!(window_valid[0] && window_valid[1]) || window[0].end_marker || window[1].end_marker
+                             || window[0].itag == window[1].itag));
     end
   end
 

@@ -9,6 +9,8 @@ module bank_ret
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                          checks_on,
   input  logic                          scan_en,
 
   // records from the allocation stage
@@ -329,13 +331,13 @@ module bank_ret
   // store and credit bookkeeping
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (RECORDS == 1 << RECORD_W);
-      assert (record_count <= (RECORD_W + 1)'(RECORDS));
-      assert (odd_pick == HALF'(1) << read_ptr[RECORD_W-1:1]);
-      assert (even_pick == HALF'(1) << (read_ptr[RECORD_W-1:1] + (RECORD_W - 1)'(read_ptr[0])));
-      assert (credits <= 4'(RET_CREDITS));
-      assert (!record_push[0] || record_load[0]);
-      assert (!record_push[1] || (record_push[0] && record_load[1]));
+      assert (!checks_on || (RECORDS == 1 << RECORD_W));
+      assert (!checks_on || (record_count <= (RECORD_W + 1)'(RECORDS)));
+      assert (!checks_on || (odd_pick == HALF'(1) << read_ptr[RECORD_W-1:1]));
+      assert (!checks_on || (even_pick == HALF'(1) << (read_ptr[RECORD_W-1:1] + (RECORD_W - 1)'(read_ptr[0]))));
+      assert (!checks_on || (credits <= 4'(RET_CREDITS)));
+      assert (!checks_on || (!record_push[0] || record_load[0]));
+      assert (!checks_on || (!record_push[1] || (record_push[0] && record_load[1])));
     end
   end
 

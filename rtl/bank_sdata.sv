@@ -9,6 +9,8 @@ module bank_sdata
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                          checks_on,
   input  logic                          scan_en,
 
   // scatter writes from the allocation stage
@@ -170,10 +172,10 @@ module bank_sdata
     // one writer and one row per SRAM and cycle
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(response_hit && (first_hit || second_hit)));
-        assert (!(first_hit && second_hit) || store_row[0] == store_row[1]);
-        assert (!(ret_hit[0] && ret_hit[1]) || ret_read_row[0] == ret_read_row[1]);
-        assert (!(cache_hit && ret_hit != 2'b00));
+        assert (!checks_on || (!(response_hit && (first_hit || second_hit))));
+        assert (!checks_on || (!(first_hit && second_hit) || store_row[0] == store_row[1]));
+        assert (!checks_on || (!(ret_hit[0] && ret_hit[1]) || ret_read_row[0] == ret_read_row[1]));
+        assert (!checks_on || (!(cache_hit && ret_hit != 2'b00)));
       end
     end
 

@@ -143,6 +143,11 @@ module vlsu
     .rst_n  (axi_core_rst_n)
   );
 
+  // Assertions hold only once the reset has acted. From power-up the synchronizer needs two
+  // edges, so they also wait for the reset input itself.
+  logic                                   checks_on;
+  assign checks_on = rst_n & core_rst_n;
+
   // The banks take the synchronized reset through this register and their own pin register.
   always_ff @(posedge clk) begin
     bank_rst_n_q <= core_rst_n;
@@ -270,6 +275,7 @@ module vlsu
   vlsu_agen u_agen (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .checks_on       (checks_on),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_first      (beat_first),
@@ -620,6 +626,7 @@ module vlsu
   vlsu_rob u_rob (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .checks_on        (checks_on),
     .scan_en          (scan_en),
     .start_valid      (start_valid & ~beat_scatter & (beat_vl != '0)),
     .start_tag        (beat_tag),
@@ -651,6 +658,7 @@ module vlsu
   vlsu_cmpl u_cmpl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .checks_on       (checks_on),
     .start_valid     (start_valid),
     .start_tag       (beat_tag),
     .start_vl        (beat_vl),

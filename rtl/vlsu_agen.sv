@@ -11,6 +11,8 @@ module vlsu_agen
 (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                                          checks_on,
   input  logic                                          scan_en,
 
   // beat register
@@ -635,7 +637,7 @@ module vlsu_agen
         endcase
         tail_q <= tail_q + ORDER_PTR_W'(push);
         count_q <= order_count_next;
-        assert (order_count_next <= ORDER_CNT_W'(QUEUE_DEPTH));
+        assert (!checks_on || order_count_next <= ORDER_CNT_W'(QUEUE_DEPTH));
       end
     end
 
@@ -683,7 +685,7 @@ module vlsu_agen
           wptr_q <= wptr_q ^ lane_write[i];
           rptr_q <= rptr_q ^ (pop_free[0] & ~in_stall[b]);
           lcount_q <= in_stall[b] ? lane_count_held[i] : lane_count_free[i];
-          assert (!(lane_write[i] && (lcount_q == 2'd2)));
+          assert (!checks_on || !(lane_write[i] && (lcount_q == 2'd2)));
         end
       end
 

@@ -72,6 +72,22 @@ module vlsu_bank
     reset_pin <= rst_n;
   end
 
+  // Assertions hold only once the bank has been in reset for four cycles in a row, since
+  // from power-up its reset pin comes from registers that start at any value. Neither
+  // register reaches the logic.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_pin) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_pin) begin
       bank_ready <= 1'b0;
@@ -153,6 +169,7 @@ module vlsu_bank
   bank_in u_in (
     .clk              (clk),
     .rst_n            (reset_pin),
+    .checks_on    (checks_on),
     .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_end           (in_end),
@@ -186,6 +203,7 @@ module vlsu_bank
   bank_alloc u_alloc (
     .clk               (clk),
     .rst_n             (reset_pin),
+    .checks_on     (checks_on),
     .window            (window),
     .window_valid      (window_valid),
     .window_first      (window_first),
@@ -227,6 +245,7 @@ module vlsu_bank
   bank_entries u_entries (
     .clk               (clk),
     .rst_n             (reset_pin),
+    .checks_on     (checks_on),
     .scan_en           (scan_en),
     .alloc_new         (alloc_first | alloc_second),
     .alloc_line        (alloc_line),
@@ -261,6 +280,7 @@ module vlsu_bank
   bank_sdata u_sdata (
     .clk              (clk),
     .rst_n            (reset_pin),
+    .checks_on    (checks_on),
     .scan_en          (scan_en),
     .store_write      (store_write),
     .store_row        (store_row),
@@ -287,6 +307,7 @@ module vlsu_bank
   bank_cache u_cache (
     .clk              (clk),
     .rst_n            (reset_pin),
+    .checks_on    (checks_on),
     .scan_en          (scan_en),
     .entry_line       (entry_line),
     .entry_mask       (entry_mask),
@@ -328,6 +349,7 @@ module vlsu_bank
   bank_ret u_ret (
     .clk            (clk),
     .rst_n          (reset_pin),
+    .checks_on  (checks_on),
     .scan_en        (scan_en),
     .record_write   (record_write),
     .record_push    (record_push),

@@ -8,6 +8,8 @@ module vlsu_cmpl
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                                   checks_on,
 
   // operation start
   input  logic                                   start_valid,
@@ -105,7 +107,7 @@ module vlsu_cmpl
     end else begin
       sent_turn_q <= sent_turn_q + 2'd1;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        assert (!(sent_valid[b] && sent_held_q[b] && (sent_turn_q != 2'(b))));
+        assert (!checks_on || !(sent_valid[b] && sent_held_q[b] && (sent_turn_q != 2'(b))));
         if (sent_valid[b]) begin
           sent_held_q[b] <= 1'b1;
         end else if (sent_turn_q == 2'(b)) begin

@@ -10,6 +10,8 @@ module vlsu_rob
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  // the assertions' enable, which the logic does not use
+  input  logic                                   checks_on,
   input  logic                                   scan_en,
 
   // gather operations in allocation order
@@ -128,7 +130,7 @@ module vlsu_rob
         rptr_q <= rptr_q + RET_PTR_W'(granted[b]);
         count_q <= count_q + (RET_PTR_W + 1)'(in_count) - (RET_PTR_W + 1)'(granted[b]);
         credit_q <= granted[b];
-        assert (count_q + (RET_PTR_W + 1)'(in_count) <= (RET_PTR_W + 1)'(RET_CREDITS));
+        assert (!checks_on || count_q + (RET_PTR_W + 1)'(in_count) <= (RET_PTR_W + 1)'(RET_CREDITS));
       end
     end
 
@@ -586,7 +588,6 @@ module vlsu_rob
     if (skid_valid_q) begin
       rf_tag_q <= skid_tag_q;
       rf_group_q <= skid_group_q;
-      rf_last_q <= skid_last_q;
       rf_mask_q <= skid_mask_q;
       rf_err_q <= skid_err_q;
       rf_data_q <= skid_data_q;
@@ -594,11 +595,19 @@ module vlsu_rob
     end else begin
       rf_tag_q <= new_tag;
       rf_group_q <= op_group_q;
-      rf_last_q <= op_group_last;
       rf_mask_q <= new_mask;
       rf_err_q <= new_err;
       rf_data_q <= new_data;
       rf_row_q <= data_row_q;
+    end
+  end
+
+  // The last flag is a control output, so it is reset to a known 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rf_last_q <= 1'b0;
+    end else if (rf_load) begin
+      rf_last_q <= skid_valid_q ? skid_last_q : op_group_last;
     end
   end
 

@@ -3,7 +3,11 @@
 package vlsu_tb_pkg;
   import vlsu_ref_pkg::*;
 
-  localparam int RESET_GRACE = 6;
+  // Counting the first clk edge that samples rst_n low as edge 1, the top's outputs are reset
+  // after edge 3 and the cache ports after edge 5. axi_clk edges count the same way.
+  localparam int TOP_RESET_EDGE = 3;
+  localparam int BANK_RESET_EDGE = 5;
+  localparam int AXI_RESET_EDGE = 3;
 
   // run state
   string test_name = "";
@@ -15,10 +19,12 @@ package vlsu_tb_pkg;
   bit poisoned[line_t];
   int line_delay[line_t];
   int reads_arrived[line_t];
+  int writes_arrived[line_t];
   int responses_sent[line_t];
 
   // cache bank knobs
   bit hold_credits[4] = '{default: 0};
+  int credit_allowance[4] = '{default: -1};
   bit hold_responses[4] = '{default: 0};
   int latency_min = 4;
   int latency_max = 30;
@@ -29,6 +35,13 @@ package vlsu_tb_pkg;
   bit cache_idle[4] = '{default: 1};
   int bank_request_credits[4] = '{default: vlsu_pkg::REQ_CREDITS};
   int response_credits_out[4] = '{default: 0};
+  bit write_open[4] = '{default: 0};
+  int write_gaps[4] = '{default: 0};
+
+  // Edges by which each cache bank's own reset lags rst_n, on assertion and on release. At 3
+  // a cache bank leaves reset one edge before the block's banks, the latest that Integration
+  // notes allow.
+  int cache_reset_delay = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -206,8 +219,10 @@ package vlsu_tb_pkg;
     bit [1:0] response;
     bit completed;
     bit finished;
+    longint accept_cycle;
 
     function new();
+      accept_cycle = -1;
       write = 0;
       order = -1;
       address = 0;
@@ -346,25 +361,36 @@ module vlsu_tb_cache
       if (line_delay.exists(item.line)) begin
         latency += line_delay[item.line];
       end
-      read.ready = cycle + latency;
+      read.ready = edges + latency;
       pending.push_back(read);
     end
     credits_owed++;
   endfunction
 
+  // this cache bank's own reset, cache_reset_delay edges behind rst_n
+  bit [7:0] reset_history = '0;
+  int port_reset_edges = 0;
+  longint edges = 0;
+  longint last_write_edge = 0;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      // reset together with the block
+    edges++;
+    reset_history = {reset_history[6:0], !rst_n};
+    port_reset_edges = rst_n ? 0 : port_reset_edges + 1;
+    if (reset_history[cache_reset_delay]) begin
       if (reset_cycles == 0) begin
         commit_on_reset();
       end
       reset_cycles++;
-      if (reset_cycles > RESET_GRACE) begin
+
+      // The block's cache ports are in reset from edge 5 of rst_n until its banks leave
+      // reset, which is after this cache bank does.
+      if (port_reset_edges > BANK_RESET_EDGE || rst_n) begin
         if (req_valid) begin
-          fail($sformatf("cache%0d_req_valid high during core reset", BANK));
+          fail($sformatf("cache%0d_req_valid high while the block's bank is in reset", BANK));
         end
         if (rsp_credit) begin
-          fail($sformatf("cache%0d_rsp_credit high during core reset", BANK));
+          fail($sformatf("cache%0d_rsp_credit high while the block's bank is in reset", BANK));
         end
       end
       arrived.delete();
@@ -379,9 +405,18 @@ module vlsu_tb_cache
       write_mask = 0;
       outstanding = '{default: 0};
 
-      // The bank must ignore credits and responses while it is in reset, so once the reset
-      // has acted they carry junk.
-      if (reset_cycles > RESET_GRACE) begin
+      // The bank must ignore credits and responses while it is in reset, so whatever it
+      // samples from edge 5 on carries junk. A cache bank still in reset after rst_n has
+      // risen drives a credit and a response beat in every cycle, which the block's banks
+      // must drop because they leave reset later.
+      if (rst_n) begin
+        req_credit <= 1;
+        rsp_valid <= 1;
+        rsp_data <= {random64(), random64()};
+        rsp_tag <= 6'($urandom);
+        rsp_last <= 1'($urandom);
+        rsp_err <= 1'($urandom);
+      end else if (port_reset_edges >= BANK_RESET_EDGE - 1) begin
         req_credit <= 1'($urandom);
         rsp_valid <= 1'($urandom);
         rsp_data <= {random64(), random64()};
@@ -424,9 +459,19 @@ module vlsu_tb_cache
           if (arrival_beat == 0) begin
             arrival_line = req_addr;
             arrival_tag = req_tag;
+          end else if (last_write_edge != edges - 1) begin
+            write_gaps[BANK]++;
+          end
+          last_write_edge = edges;
+          if (arrival_beat == 3) begin
+            writes_arrived[req_addr] = writes_arrived.exists(req_addr) ? writes_arrived[req_addr] + 1 : 1;
           end
           arrival_beat = (arrival_beat + 1) % 4;
         end else begin
+          if (arrival_beat != 0) begin
+            fail($sformatf("cache%0d: read of line %h tag %0d after beat %0d of the write of line %h tag %0d",
+                           BANK, req_addr, req_tag, arrival_beat - 1, arrival_line, arrival_tag));
+          end
           if (!req_last) begin
             fail($sformatf("cache%0d: read of line %h without last", BANK, req_addr));
           end
@@ -465,9 +510,10 @@ module vlsu_tb_cache
       end
 
       // return request credits
-      if (credits_owed > 0 && !hold_credits[BANK] && $urandom_range(99) < credit_percent) begin
+      if (credits_owed > 0 && !hold_credits[BANK] && credit_allowance[BANK] != 0 && $urandom_range(99) < credit_percent) begin
         req_credit <= 1;
         credits_owed--;
+        if (credit_allowance[BANK] > 0) credit_allowance[BANK]--;
       end else begin
         req_credit <= 0;
       end
@@ -476,7 +522,7 @@ module vlsu_tb_cache
       if (!sending && !hold_responses[BANK]) begin
         automatic int ready[$];
         foreach (pending[i]) begin
-          if (pending[i].ready <= cycle) begin
+          if (pending[i].ready <= edges) begin
             ready.push_back(i);
           end
         end
@@ -521,6 +567,7 @@ module vlsu_tb_cache
     end
     bank_request_credits[BANK] = bank_credits;
     response_credits_out[BANK] = vlsu_pkg::RSP_CREDITS - rsp_credits;
+    write_open[BANK] = arrival_beat != 0;
   end
 
 endmodule
@@ -776,6 +823,8 @@ module vlsu_tb;
   bit enable_off = 0;
   bit in_core_reset = 1;
   int core_reset_cycles = 0;
+  int release_edges = 0;
+  int first_beat_edge = -1;
   int core_resets = 0;
   bit [255:0] reset_candidates[bit [47:0]];
   int write_beat[4] = '{default: 0};
@@ -819,6 +868,21 @@ module vlsu_tb;
     end
     $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
+  endfunction
+
+  // what is in flight, for a hang
+  function automatic void show_state();
+    for (int t = 0; t < 8; t++) begin
+      if (tag_busy[t]) begin
+        $display("  in flight: %s, %0d of %0d beats taken, ordered %0d", tag_op[t].describe(), tag_op[t].beats_taken,
+                 tag_op[t].beats(), tag_op[t].ordered);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      $display("  cache port %0d: %0d request credits at the block, %0d response credits out, idle %0d, holds %0d %0d, allowance %0d",
+               b, bank_request_credits[b], response_credits_out[b], cache_idle[b], hold_credits[b], hold_responses[b],
+               credit_allowance[b]);
+    end
   endfunction
 
   function automatic void drop_in_flight();
@@ -1052,16 +1116,28 @@ module vlsu_tb;
         drop_in_flight();
       end
       core_reset_cycles++;
-      if (core_reset_cycles > RESET_GRACE) begin
-        if (seq_ready) fail("seq_ready high during core reset");
-        if (rf_valid) fail("rf_valid high during core reset");
-        if (seq_ordered != 0) fail("seq_ordered pulsed during core reset");
-        if (seq_done != 0) fail("seq_done pulsed during core reset");
+      if (core_reset_cycles > TOP_RESET_EDGE) begin
+        if (seq_ready) fail($sformatf("seq_ready high at edge %0d of a core reset", core_reset_cycles));
+        if (rf_valid) fail($sformatf("rf_valid high at edge %0d of a core reset", core_reset_cycles));
+        if (seq_ordered != 0) fail($sformatf("seq_ordered pulsed at edge %0d of a core reset", core_reset_cycles));
+        if (seq_done != 0) fail($sformatf("seq_done pulsed at edge %0d of a core reset", core_reset_cycles));
+        if (seq_done_err != 0) fail($sformatf("seq_done_err high at edge %0d of a core reset", core_reset_cycles));
       end
     end else begin
       if (in_core_reset) begin
         in_core_reset = 0;
+        release_edges = 0;
+        first_beat_edge = -1;
         resync_memory();
+      end
+      release_edges++;
+
+      // The banks leave reset at edge 5 after the release, and no beat is taken before.
+      if (release_edges <= BANK_RESET_EDGE && seq_ready) begin
+        fail($sformatf("seq_ready high at edge %0d after a core reset, before the banks left reset", release_edges));
+      end
+      if (seq_valid && seq_ready && first_beat_edge < 0) begin
+        first_beat_edge = release_edges;
       end
       check_completions();
       check_register_file();
@@ -1075,6 +1151,7 @@ module vlsu_tb;
       if (busy()) begin
         if (cycle - last_progress > 4000) begin
           fail("no progress for 4000 cycles with operations in flight");
+          show_state();
           finish_now();
         end
       end else begin
@@ -1099,7 +1176,7 @@ module vlsu_tb;
       axi_reads_owed = 0;
       b_waiting = 0;
       r_waiting = 0;
-      if (axi_reset_cycles > RESET_GRACE / 2) begin
+      if (axi_reset_cycles > AXI_RESET_EDGE) begin
         if (awready || wready || arready || bvalid || rvalid) begin
           fail($sformatf("AXI ready or valid high during AXI reset (aw %0d w %0d ar %0d b %0d r %0d)",
                          awready, wready, arready, bvalid, rvalid));
@@ -1194,6 +1271,10 @@ module vlsu_tb;
       presenting = 1;
       epoch = core_resets;
       abandoned = 0;
+
+      // The tag is chosen at a falling edge, once the scoreboard has marked the tag of an
+      // operation whose first beat was taken at the rising edge before.
+      @(negedge clk);
       while (!op.fixed_tag) begin
         automatic int free[$];
         if (core_resets != epoch) begin
@@ -1207,14 +1288,11 @@ module vlsu_tb;
           op.tag = 3'(free[$urandom_range(free.size() - 1)]);
           break;
         end
-        if (seq_valid) begin
-          @(negedge clk);
-          drive_idle();
-        end
-        @(posedge clk);
+        drive_idle();
+        @(negedge clk);
       end
       for (int k = 0; k < op.beats() && !abandoned; k++) begin
-        @(negedge clk);
+        if (k > 0) @(negedge clk);
         drive_beat(op, k);
         forever begin
           @(posedge clk);
@@ -1279,7 +1357,31 @@ module vlsu_tb;
       end
     end
     wait_clocks(2);
+    credits_home();
   endtask
+
+  // With the port idle, each cache port is back at its initial credit counts.
+  task automatic credits_home();
+    int waited;
+    waited = 0;
+    while (!credits_at_start() && waited < 16) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (bank_request_credits[b] != vlsu_pkg::REQ_CREDITS || response_credits_out[b] != 0) begin
+        fail($sformatf("cache port %0d idle with %0d request credits at the block and %0d response credits not returned",
+                       b, bank_request_credits[b], response_credits_out[b]));
+      end
+    end
+  endtask
+
+  function automatic bit credits_at_start();
+    for (int b = 0; b < 4; b++) begin
+      if (bank_request_credits[b] != vlsu_pkg::REQ_CREDITS || response_credits_out[b] != 0) return 0;
+    end
+    return 1;
+  endfunction
 
   task automatic wait_done(vlsu_tb_op op, int limit = 20000);
     int waited;
@@ -1341,6 +1443,9 @@ module vlsu_tb;
         w_done = 1;
         wvalid = 0;
       end
+      if (aw_done && w_done) begin
+        request.accept_cycle = cycle;
+      end
       if (aw_done && !w_done && !wvalid) begin
         wvalid = 1;
         wdata = request.data;
@@ -1400,6 +1505,7 @@ module vlsu_tb;
       end
     end
     @(negedge clk);
+    request.accept_cycle = cycle;
     arvalid = 0;
     axi_reads_owed++;
     if (request.order < 0) repeat ($urandom_range(2)) @(posedge axi_clk);
@@ -1648,7 +1754,7 @@ module vlsu_tb;
   // ------------------------------------------------------------------
   // resets
 
-  // asserted between clock edges, as an asynchronous reset may be
+  // asserted between clock edges, where the synchronizer samples it at the next one
   task automatic assert_core_reset();
     #(period_ns * 0.3);
     rst_n = 0;
@@ -1775,6 +1881,11 @@ module vlsu_tb;
     if (holds == 0) fail("PERF_HOLDS is 0 after traffic in which every operation overlaps the one before");
     reg_write(REG_PERF_HOLDS, 0);
     reg_expect(REG_PERF_HOLDS, 0, "PERF_HOLDS cleared after traffic");
+
+    // elements queued behind a held one, and an overlap with each entry of the table
+    test_behind_held();
+    test_window_bypass();
+    test_overlap_every_entry();
   endtask
 
   task automatic test_line_store_ports();
@@ -1836,6 +1947,9 @@ module vlsu_tb;
     end
     drain();
     check_memory("after random indexed scatters");
+
+    // three verdicts due in one cycle
+    test_verdict_slots();
   endtask
 
   task automatic test_coalesced_gather();
@@ -1885,6 +1999,11 @@ module vlsu_tb;
     end
     drain();
     check_memory("after coalesced gathers");
+
+    // the first read of a filled line, and a full record store or table mid-instruction
+    test_first_read();
+    test_coalesced_every_entry();
+    test_full_store();
   endtask
 
   task automatic test_completion();
@@ -1971,7 +2090,6 @@ module vlsu_tb;
   endtask
 
   task automatic test_core_reset();
-    bit [31:0] value;
     int rounds_with_credits;
     rounds_with_credits = 0;
     latency_min = 10;
@@ -1992,6 +2110,7 @@ module vlsu_tb;
         enable_off = 1;
       end
       traffic_stop = 1;
+      cache_reset_delay = round == 2 ? 3 : 0;
       assert_core_reset();
       begin
         int request_out;
@@ -2008,15 +2127,20 @@ module vlsu_tb;
         if (request_out + response_out > 0) rounds_with_credits++;
       end
 
+      // core-domain registers read 0 in reset, through the AXI port that keeps working
+      wait_clocks(TOP_RESET_EDGE + 1);
+      reg_expect(REG_ERR_STATUS, 0, "ERR_STATUS during a core reset");
+      reg_expect(REG_PERF_VLAT, 0, "PERF_VLAT during a core reset");
+      reg_expect(REG_PERF_HOLDS, 0, "PERF_HOLDS during a core reset");
+
       // the sequencer offers a new operation while the reset is held
       while (traffic_running) @(posedge clk);
-      wait_clocks(8);
       first = make_op(round != 1, 0, 3, 64, window_base + 64'h6_0000, 8);
       post_op(first);
       wait_clocks(8);
       @(negedge clk);
       rst_n = 1;
-      reg_read(REG_ERR_STATUS, value);
+      reg_expect(REG_ERR_STATUS, 0, "ERR_STATUS after a core reset");
       if (round == 1) begin
         wait_clocks(200);
         if (first.issued) fail("operation taken after a core reset with CTRL.ENABLE = 0");
@@ -2025,8 +2149,10 @@ module vlsu_tb;
         reg_write(REG_CTRL, 1);
       end
       wait_done(first);
+      $display("core reset %0d: first beat taken at edge %0d after the release", round, first_beat_edge);
       drain();
       check_memory($sformatf("after core reset %0d", round));
+      cache_reset_delay = 0;
     end
     if (rounds_with_credits == 0) fail("no core reset found credits outstanding on a cache port");
     latency_min = 4;
@@ -2037,73 +2163,239 @@ module vlsu_tb;
       run_op(random_op(window_base + 64'h6_0000, 24));
     end
     drain();
+
+    // release order with a write half sent and a read open
+    test_release_order();
+  endtask
+
+  // An error event of a trial: a cache response error, or an element with a range or
+  // alignment error. The event's cycle is the one in which the cache bank was let go, or the
+  // one in which the element's beat was taken.
+  task automatic prepare_event(int kind, bit [63:0] base, output vlsu_tb_op op);
+    line_t line;
+    line = 42'(base >> 6);
+    case (kind)
+      0: begin
+        hold_responses[0] = 1;
+        reads_arrived.delete(line);
+        op = make_op(0, 0, 3, 1, base, 8);
+        run_op(op);
+        while (!reads_arrived.exists(line)) @(posedge clk);
+      end
+      1: op = make_op(0, 0, 3, 1, base | 64'h0001_0000_0000_0000, 8);
+      default: op = make_op(0, 0, 3, 1, base | 64'h4, 8);
+    endcase
+  endtask
+
+  // at a falling edge of clk
+  task automatic start_event(int kind, vlsu_tb_op op, output longint event_cycle);
+    if (kind == 0) begin
+      hold_responses[0] = 0;
+      event_cycle = cycle + 1;
+    end else begin
+      post_op(op);
+      while (!op.issued) @(posedge clk);
+      event_cycle = op.issue_cycle;
+    end
+  endtask
+
+  function automatic int status_bit(int kind);
+    return kind == 0 ? 2 : kind == 1 ? 0 : 1;
+  endfunction
+
+  // Cycles from an event to an AXI read of ERR_STATUS whose address was taken that much
+  // later, and whether that read saw the event's bit.
+  task automatic event_to_read(int kind, int phase, int delay, bit [63:0] base, output int distance,
+                               output bit seen);
+    vlsu_tb_op op;
+    longint event_cycle;
+    axi_request read;
+    reg_write(REG_ERR_STATUS, 32'h7);
+    reg_expect(REG_ERR_STATUS, 0, "ERR_STATUS before a read-latency trial");
+    prepare_event(kind, base, op);
+    @(posedge axi_clk);
+    wait_clocks(phase);
+    @(negedge clk);
+    start_event(kind, op, event_cycle);
+    wait_clocks(delay);
+    read = new();
+    read.address = REG_ERR_STATUS;
+    read.order = 0;
+    read_queue.push_back(read);
+    while (!read.finished) @(posedge clk);
+    distance = int'(read.accept_cycle - event_cycle);
+    seen = read.data[status_bit(kind)];
+    wait_done(op);
+  endtask
+
+  // Cycles from the edge at which a clearing write was taken to an AXI read of ERR_STATUS,
+  // queued a chosen number of cycles after the write, and whether that read saw the bit
+  // cleared.
+  task automatic clear_to_read(int delay, bit [63:0] base, output int distance, output bit cleared);
+    axi_request clear;
+    axi_request read;
+    reg_write(REG_ERR_STATUS, 32'h7);
+    run_op(make_op(0, 0, 3, 1, base | 64'h0001_0000_0000_0000, 8));
+    drain();
+    reg_expect(REG_ERR_STATUS, 32'h1, "ERR_STATUS before a clear-latency trial");
+    clear = new();
+    clear.write = 1;
+    clear.order = 2;
+    clear.address = REG_ERR_STATUS;
+    clear.data = 32'h7;
+    clear.strobe = 4'hF;
+    write_queue.push_back(clear);
+    wait_clocks(delay);
+    read = new();
+    read.address = REG_ERR_STATUS;
+    read.order = 0;
+    read_queue.push_back(read);
+    while (!(read.finished && clear.finished)) @(posedge clk);
+    distance = int'(read.accept_cycle - clear.accept_cycle);
+    cleared = !read.data[0];
+  endtask
+
+  // The least distance at which a read sees the change, checked to be exact: the sweep must
+  // also hold a read that missed it, one cycle (resolution 1) or one axi_clk cycle
+  // (resolution 2) earlier, and no read at or beyond it may miss it.
+  task automatic read_latency(string what, int distances[$], bit changed[$], int resolution, output int latency);
+    bit found;
+    bit missed_before;
+    string pattern;
+    found = 0;
+    latency = 0;
+    pattern = "";
+    foreach (distances[i]) begin
+      pattern = {pattern, $sformatf(" %0d:%0d", distances[i], changed[i])};
+      if (changed[i] && (!found || distances[i] < latency)) begin
+        latency = distances[i];
+        found = 1;
+      end
+    end
+    missed_before = 0;
+    foreach (distances[i]) begin
+      if (!changed[i] && distances[i] == latency - resolution) missed_before = 1;
+      if (!changed[i] && distances[i] >= latency && found) begin
+        fail($sformatf("%s: a read %0d cycles after it missed it, one %0d cycles after saw it:%s",
+                       what, distances[i], latency, pattern));
+      end
+    end
+    $display("%s, read distance and result:%s", what, pattern);
+    if (!found || !missed_before) begin
+      fail($sformatf("%s: the sweep does not place the first read that sees it:%s", what, pattern));
+    end
   endtask
 
   // One trial of an error event against a status clear. The event is started a chosen
-  // number of clk cycles after an axi_clk edge, the clearing write 10 cycles after it.
-  task automatic status_trial(int kind, int offset, bit with_clear, bit [63:0] base, output bit seen);
+  // number of clk cycles after an axi_clk edge, the clearing write 10 cycles after it. The
+  // event's cycle is returned relative to the edge at which the write's address and data
+  // were both taken: for an element error the cycle its beat was taken, for a cache error
+  // the cycle the cache bank was let go.
+  task automatic status_trial(int kind, int offset, bit with_clear, bit [63:0] base, output bit seen,
+                              output int delta);
     bit [31:0] value;
     vlsu_tb_op op;
-    line_t line;
-    line = 42'(base >> 6);
+    axi_request clear;
+    longint event_cycle;
     reg_write(REG_ERR_STATUS, 32'h7);
     reg_expect(REG_ERR_STATUS, 0, "ERR_STATUS before a trial");
-    if (kind == 0) begin
-      hold_responses[0] = 1;
-      reads_arrived.delete(line);
-      op = make_op(0, 0, 3, 1, base, 8);
-      run_op(op);
-      while (!reads_arrived.exists(line)) @(posedge clk);
-    end else begin
-      op = make_op(0, 0, 3, 1, base | 64'h0001_0000_0000_0000, 8);
-    end
+    prepare_event(kind, base, op);
+    clear = new();
+    clear.write = 1;
+    clear.order = 2;
+    clear.address = REG_ERR_STATUS;
+    clear.data = 32'h7;
+    clear.strobe = 4'hF;
     @(posedge axi_clk);
     fork
       begin
         wait_clocks(offset);
-        if (kind == 0) hold_responses[0] = 0;
-        else post_op(op);
+        @(negedge clk);
+        start_event(kind, op, event_cycle);
       end
       begin
         if (with_clear) begin
-          bit [31:0] unused;
-          bit [1:0] response;
-          bit completed;
           wait_clocks(10);
-          axi_access(1, REG_ERR_STATUS, 32'h7, 4'hF, unused, response, completed, 2);
+          write_queue.push_back(clear);
+          while (!clear.finished) @(posedge clk);
         end
       end
     join
     wait_done(op);
     wait_clocks(4);
     reg_read(REG_ERR_STATUS, value);
-    seen = value[kind == 0 ? 2 : 0];
-    if (value[1] || value[kind == 0 ? 0 : 2]) begin
+    seen = value[status_bit(kind)];
+    if (value != (32'(seen) << status_bit(kind))) begin
       fail($sformatf("ERR_STATUS %h has a bit that no trial event sets", value));
     end
+    delta = with_clear ? int'(event_cycle - clear.accept_cycle) : 0;
   endtask
 
-  task automatic check_step(string what, bit results[$]);
+  // An event sets its bit at a fixed delay, and the clear is applied once, in the first clk
+  // cycle of its two-cycle level. Against the cycle at which the clearing write was taken,
+  // events must therefore be cleared up to one cycle and kept from the next on. The sweep
+  // must reach two cycles on each side of that step, so that events in the cycle before the
+  // level, in both of its cycles and in the cycle after it are all seen.
+  task automatic check_step(string what, int deltas[$], bit results[$], output int step, output bit found);
+    bit by_delta[int];
+    bit mixed;
     string pattern;
-    int ones;
-    bit ok;
+    int first;
+    int last;
+    mixed = 0;
+    foreach (deltas[i]) begin
+      if (by_delta.exists(deltas[i]) && by_delta[deltas[i]] != results[i]) mixed = 1;
+      by_delta[deltas[i]] = results[i];
+    end
     pattern = "";
-    ones = 0;
-    ok = 1;
-    foreach (results[i]) begin
-      pattern = {pattern, results[i] ? "1" : "0"};
-      if (results[i]) ones++;
-      if (i > 0 && results[i - 1] && !results[i]) ok = 0;
+    step = 0;
+    found = 0;
+    first = deltas[0];
+    last = deltas[0];
+    foreach (deltas[i]) begin
+      if (deltas[i] < first) first = deltas[i];
+      if (deltas[i] > last) last = deltas[i];
     end
-    $display("%s against a clear, by offset: %s", what, pattern);
-    if (!ok || ones == 0 || ones == results.size()) begin
-      fail($sformatf("%s: status after a clear should step once from 0 (event before the clear) to 1 (event at or after it), seen %s",
-                     what, pattern));
+    for (int d = first; d <= last; d++) begin
+      if (!by_delta.exists(d)) begin
+        pattern = {pattern, $sformatf(" %0d:-", d)};
+        continue;
+      end
+      pattern = {pattern, $sformatf(" %0d:%0d", d, by_delta[d])};
+      if (by_delta[d] && !found) begin
+        step = d;
+        found = 1;
+      end
     end
+    $display("%s against a clear, kept (1) by event cycle after the write was taken:%s", what, pattern);
+    if (mixed) fail($sformatf("%s: two events in the same cycle against a clear gave different status", what));
+    if (!found || step == first) begin
+      fail($sformatf("%s: no cleared event ahead of kept ones:%s", what, pattern));
+      return;
+    end
+    for (int d = step - 2; d <= step + 2; d++) begin
+      if (!by_delta.exists(d)) begin
+        fail($sformatf("%s: the sweep missed event cycle %0d around the step at %0d", what, d, step));
+      end else if (by_delta[d] != (d >= step)) begin
+        fail($sformatf("%s: event cycle %0d kept %0d, expected %0d (step at %0d)", what, d, by_delta[d], d >= step,
+                       step));
+      end
+    end
+    foreach (deltas[i]) begin
+      if (results[i] != (deltas[i] >= step)) begin
+        fail($sformatf("%s: status against a clear does not step once:%s", what, pattern));
+        break;
+      end
+    end
+    $display("%s: cleared through event cycle %0d, kept from %0d", what, step - 1, step);
   endtask
 
   task automatic test_error_status();
     bit results[$];
+    int deltas[$];
+    int delta;
+    int distance;
+    int clear_latency;
     bit seen;
     bit [63:0] base;
     line_t line;
@@ -2119,27 +2411,67 @@ module vlsu_tb;
     for (int beat = 0; beat < 4; beat++) begin
       for (int phase = 0; phase < 2; phase++) begin
         err_beats = 4'(1 << beat);
-        status_trial(0, 12 + phase, 0, base, seen);
+        status_trial(0, 12 + phase, 0, base, seen, delta);
         if (!seen) fail($sformatf("cache error on beat %0d, phase %0d of axi_clk, missing from ERR_STATUS", beat, phase));
       end
     end
 
-    // cache errors swept across the clear
+    // When a clear takes effect, as AXI reads see it. Writes are taken on axi_clk edges, so
+    // this is known to an axi_clk cycle, which is exact for a clear applied in the first clk
+    // cycle of its level.
     err_beats = 4'b1111;
     results.delete();
-    for (int offset = 0; offset < 24; offset++) begin
-      status_trial(0, offset, 1, base, seen);
+    deltas.delete();
+    for (int delay = 0; delay < 7; delay++) begin
+      clear_to_read(delay, base, distance, seen);
       results.push_back(seen);
+      deltas.push_back(distance);
     end
-    check_step("cache error", results);
+    read_latency("clear of ERR_STATUS", deltas, results, 2, clear_latency);
 
-    // range errors swept across the clear
-    results.delete();
-    for (int offset = 0; offset < 24; offset++) begin
-      status_trial(1, offset, 1, base, seen);
-      results.push_back(seen);
+    // Cache, range and alignment errors: when each sets its bit as reads see it, and then the
+    // event swept across a clear. A set wins over a clear in the same cycle and a clear is
+    // applied once, so an event is kept exactly when it sets its bit no earlier than the clear
+    // takes effect, and the two read latencies place that step.
+    for (int kind = 0; kind < 3; kind++) begin
+      string what;
+      int event_latency;
+      int step;
+      bit found;
+      case (kind)
+        0: what = "cache error";
+        1: what = "range error";
+        default: what = "alignment error";
+      endcase
+      results.delete();
+      deltas.delete();
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int delay = kind == 0 ? 4 : 0; delay < (kind == 0 ? 14 : 5); delay++) begin
+          event_to_read(kind, phase, delay, base, distance, seen);
+          results.push_back(seen);
+          deltas.push_back(distance);
+        end
+      end
+      read_latency(what, deltas, results, 1, event_latency);
+      results.delete();
+      deltas.delete();
+      for (int offset = 0; offset < 24; offset++) begin
+        status_trial(kind, offset, 1, base, seen, delta);
+        results.push_back(seen);
+        deltas.push_back(delta);
+      end
+      check_step(what, deltas, results, step, found);
+      $display("%s: reads see the event %0d cycles after it and the clear %0d cycles after the write, so events are kept from cycle %0d",
+               what, event_latency, clear_latency, clear_latency - event_latency);
+
+      // A cache error reaches ERR_STATUS through the line store's read arbitration, whose
+      // timing the specification leaves free, so only element errors are held to the step
+      // that the read latencies place.
+      if (found && kind != 0 && step != clear_latency - event_latency) begin
+        fail($sformatf("%s: kept from event cycle %0d against a clear, expected %0d from the read latencies (a set must win over a clear, and a clear applies once)",
+                       what, step, clear_latency - event_latency));
+      end
     end
-    check_step("range error", results);
     set_poison(line, 0);
     err_beats = 0;
     latency_min = 4;
@@ -2255,6 +2587,51 @@ module vlsu_tb;
     repeat (2) @(posedge axi_clk);
     reg_expect(REG_ID, ID_VALUE, "ID after a second AXI reset");
     reg_expect(REG_CTRL, 1, "CTRL after a second AXI reset");
+
+    // A read presented during a third reset and held. It is taken once the synchronizer has
+    // released the domain, which is after the second axi_clk edge that samples axi_rst_n high.
+    begin
+      int edges_after;
+      bit taken;
+      @(posedge axi_clk);
+      #(period_ns * 0.3);
+      axi_rst_n = 0;
+      repeat (2) @(posedge axi_clk);
+      @(negedge clk);
+      arvalid = 1;
+      araddr = REG_ID;
+      repeat (3) @(posedge axi_clk);
+      @(negedge clk);
+      axi_rst_n = 1;
+      edges_after = 0;
+      taken = 0;
+      while (!taken && edges_after < 20) begin
+        @(posedge axi_clk);
+        edges_after++;
+        taken = arvalid && arready;
+      end
+      @(negedge clk);
+      arvalid = 0;
+      $display("read held through an AXI reset taken at axi_clk edge %0d after the release", edges_after);
+      if (!taken) begin
+        fail("read held through an AXI reset was never taken");
+      end else begin
+        if (edges_after <= 2) fail($sformatf("read taken at axi_clk edge %0d after the AXI reset, before the synchronizer released the domain",
+                                             edges_after));
+        axi_reads_owed++;
+        rready = 1;
+        edges_after = 0;
+        while (!(rvalid && rready) && edges_after < 20) begin
+          @(posedge axi_clk);
+          edges_after++;
+        end
+        if (!rvalid || rdata != ID_VALUE || rresp != RESP_OKAY) begin
+          fail($sformatf("read held through an AXI reset returned %h response %0d", rdata, rresp));
+        end
+        @(negedge clk);
+        rready = 0;
+      end
+    end
   endtask
 
   task automatic test_enable();
@@ -2486,6 +2863,586 @@ module vlsu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // directed cases
+
+  function automatic int reads_of(line_t line);
+    return reads_arrived.exists(line) ? reads_arrived[line] : 0;
+  endfunction
+
+  function automatic int writes_of(line_t line);
+    return writes_arrived.exists(line) ? writes_arrived[line] : 0;
+  endfunction
+
+  task automatic wait_reads(line_t line, int count, string what, int limit = 400);
+    int waited;
+    waited = 0;
+    while (reads_of(line) < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no read of line %h reached the cache within %0d cycles", what, line, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Bank 0 runs out of request credits on two scatter lines of its own, so that the next
+  // closed line waits in the bank until hold_credits[0] is released.
+  task automatic use_up_credits(bit [63:0] base);
+    int waited;
+    hold_credits[0] = 1;
+    post_op(make_op(1, 0, 3, 8, base, 8));
+    run_op(make_op(1, 0, 3, 8, base + 64'h100, 8));
+    waited = 0;
+    while (bank_request_credits[0] != 0 || write_open[0]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("bank 0 still holds %0d request credits after two scatter lines", bank_request_credits[0]));
+        return;
+      end
+    end
+  endtask
+
+  // Elements behind a held one. A scatter waits in bank 0 for request credits, and element 0
+  // of a younger operation overlaps it. The younger operation's other bank 0 elements are
+  // dispatched in the cycles after element 0, so each arrives while element 0 is held and gets
+  // a held first verdict of its own.
+  task automatic test_behind_held();
+    bit [63:0] base;
+    base = window_base + 64'h2_8000;
+    rf_mode = RF_RANDOM;
+    for (int variant = 0; variant < 5; variant++) begin
+      vlsu_tb_op older;
+      vlsu_tb_op younger;
+      int bank0;
+      int writes;
+      int waited;
+      bit [31:0] vlat;
+      bit [31:0] holds;
+      drain();
+      use_up_credits(base + 64'h1000);
+      writes = writes_of(42'(base >> 6));
+      older = make_op(1, 0, 3, 8, base, 8);
+      run_op(older);
+      waited = 0;
+      while (!older.ordered && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!older.ordered || writes_of(42'(base >> 6)) != writes) begin
+        fail("held neighbours: the older scatter was not accepted, or it was sent without a credit");
+      end
+      reg_write(REG_PERF_VLAT, 0);
+      reg_write(REG_PERF_HOLDS, 0);
+      case (variant)
+        0: younger = make_op(0, 0, 3, 16, base, 64);
+        1: younger = make_op(1, 0, 3, 16, base, 64);
+        2: younger = make_op(0, 0, 3, 16, base, 32);
+        3: younger = make_op(0, 0, 0, 16, base + 5, 64);
+        default: begin
+          // a scatter whose E1 to E3 coalesce in one line, E3 on E1's bytes
+          younger = make_op(1, 1, 3, 16, base, 0);
+          for (int n = 0; n < 64; n++) younger.index[n] = 64'(64'h2000 + (n / 4) * 256 + (n % 4) * 64);
+          younger.index[0] = 0;
+          younger.index[4] = 64'h308;
+          younger.index[8] = 64'h310;
+          younger.index[12] = 64'h308;
+        end
+      endcase
+      bank0 = 0;
+      for (int n = 0; n < younger.vl(); n++) begin
+        bit [63:0] address;
+        address = younger.address(n);
+        if (address[7:6] == 2'd0) bank0++;
+      end
+      run_op(younger);
+      wait_clocks(60);
+      if (younger.ordered) fail($sformatf("held neighbours %0d: ordered while element 0 waited behind an unsent scatter", variant));
+      if (bank_request_credits[0] != 0) fail($sformatf("held neighbours %0d: a request credit reached bank 0 while held", variant));
+      @(negedge clk);
+      hold_credits[0] = 0;
+      wait_done(younger);
+      drain();
+      reg_read(REG_PERF_VLAT, vlat);
+      reg_read(REG_PERF_HOLDS, holds);
+      $display("held neighbours %0d: %0d bank 0 elements, PERF_HOLDS %0d, PERF_VLAT %0d", variant, bank0, holds, vlat);
+      if (vlat != 6) fail($sformatf("held neighbours %0d: PERF_VLAT %0d, expected 6", variant, vlat));
+      if (holds != bank0) begin
+        fail($sformatf("held neighbours %0d: %0d held first verdicts, expected one for each of the %0d bank 0 elements",
+                       variant, holds, bank0));
+      end
+    end
+    check_memory("after elements behind a held one");
+  endtask
+
+  // Overlap against every entry. An older gather reads byte 7 of one word in each of k + 1
+  // lines of one bank, each line waiting for its response. A younger scatter on bytes 0 to 3
+  // of every word of line k, each word once in slot 0 and once in slot 1, must be accepted,
+  // and one on the gather's byte must be held, so it cannot be ordered before the responses
+  // are let go. The held one is tried alone in slot 0 and in slot 1 beside another element.
+  // One line is tried at a time, because a held element stops everything behind it, and k
+  // runs over the entries that the table has at its smallest size of 24.
+  task automatic test_overlap_every_entry();
+    int wrong;
+    wrong = 0;
+    rf_mode = RF_HIGH;
+    latency_min = 2;
+    latency_max = 6;
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [63:0] lines;
+      lines = window_base + 64'h1_8000 + 64'(bank * 64);
+      for (int k = 0; k < 23; k++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          vlsu_tb_op older;
+          vlsu_tb_op apart;
+          vlsu_tb_op younger;
+          int waited;
+          if (slot == 1 && k == 22) continue;
+          drain();
+          hold_responses[bank] = 1;
+          older = make_op(0, 1, 0, k + 1, lines, 0);
+          for (int n = 0; n < 64; n++) older.index[n] = 64'(n * 256 + 8 * (n % 8) + 7);
+          run_op(older);
+          while (!older.ordered) @(posedge clk);
+
+          // words 0 to 7 and then 1 to 7 and 0 make pairs whose slots each see every word
+          if (slot == 0) begin
+            apart = make_op(1, 1, 2, 16, lines, 0);
+            for (int n = 0; n < 16; n++) apart.index[n] = 64'(k * 256 + 8 * ((n + n / 8) % 8));
+            run_op(apart);
+            waited = 0;
+            while (!apart.ordered && waited < 30) begin
+              @(posedge clk);
+              waited++;
+            end
+            if (apart.ordered) begin
+              wait_done(apart);
+            end else begin
+              if (wrong < 8) begin
+                fail($sformatf("bank %0d: scatter on other bytes of line %0d of a waiting gather was held", bank, k));
+              end
+              wrong++;
+            end
+          end
+
+          younger = make_op(1, 1, 3, 2, lines, 0);
+          if (slot == 0) begin
+            younger.index[0] = 64'(k * 256 + 8 * (k % 8));
+            younger.mask[1] = 0;
+          end else begin
+            younger.index[0] = 64'h8000;
+            younger.index[1] = 64'(k * 256 + 8 * (k % 8));
+          end
+          run_op(younger);
+          wait_clocks(24);
+          if (younger.ordered) begin
+            if (wrong < 8) begin
+              fail($sformatf("bank %0d: scatter in slot %0d on the bytes of line %0d of a waiting gather was accepted",
+                             bank, slot, k));
+            end
+            wrong++;
+          end
+          @(negedge clk);
+          hold_responses[bank] = 0;
+          wait_done(younger);
+        end
+      end
+    end
+    latency_min = 4;
+    latency_max = 30;
+    rf_mode = RF_RANDOM;
+    drain();
+    check_memory("after overlaps against every entry");
+  endtask
+
+  // Bytes written at the edge elements leave the window. A scatter pair X0 and X1, held behind
+  // an older unsent scatter on its bytes, has its end marker and a younger element on the
+  // bytes of X0 or X1 queued behind it in the hold buffer. When the older line has been sent,
+  // the pair takes a new entry, and at that edge the end marker and the younger element fill
+  // the window from the hold buffer, so only the bytes that the pair writes then can hold the
+  // younger element. Bank 0 gets credits for the older line alone, so the pair's line stays in
+  // the bank and the younger operation cannot be ordered.
+  task automatic test_window_bypass();
+    bit [63:0] line;
+    line = window_base + 64'h2_A000;
+    rf_mode = RF_RANDOM;
+    for (int variant = 0; variant < 4; variant++) begin
+      vlsu_tb_op older;
+      vlsu_tb_op held;
+      vlsu_tb_op younger;
+      int word;
+      int waited;
+      word = variant < 2 ? 0 : 1;
+      drain();
+      use_up_credits(line + 64'h1000);
+      older = make_op(1, 0, 3, 8, line, 8);
+      run_op(older);
+      while (!older.ordered) @(posedge clk);
+      held = make_op(1, 0, 3, 2, line, 8);
+      younger = make_op(1'(variant % 2), 0, 3, 1, line + 64'(8 * word), 8);
+      post_op(held);
+      post_op(younger);
+      while (!younger.issued) @(posedge clk);
+      wait_clocks(20);
+      if (held.ordered) fail($sformatf("window bypass %0d: scatter accepted on the bytes of an unsent older scatter", variant));
+      @(negedge clk);
+      credit_allowance[0] = 4;
+      hold_credits[0] = 0;
+      waited = 0;
+      while (!held.ordered && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_clocks(30);
+      if (!held.ordered) fail($sformatf("window bypass %0d: held scatter not accepted after the older line was sent", variant));
+      if (younger.ordered) begin
+        fail($sformatf("window bypass %0d: %s ordered while the scatter on the bytes of its word %0d was still in the bank",
+                       variant, younger.describe(), word));
+      end
+      @(negedge clk);
+      credit_allowance[0] = -1;
+      wait_done(younger);
+    end
+    drain();
+    check_memory("after the window bypass cases");
+  endtask
+
+  // Verdict slots, from the allocation model. Response beat 0 of a gather's line takes SRAM 0
+  // in the cycle a lone scatter element for SRAM 0 is at allocation, and a pair for SRAM 0
+  // arrives one cycle behind it, so three verdicts fall due together. The response is let go
+  // at each cycle across that window.
+  task automatic test_verdict_slots();
+    bit [63:0] line_a;
+    line_t gather_line;
+    string pattern;
+    int full_hits;
+    line_a = window_base + 64'h2_C000;
+    gather_line = 42'(line_a >> 6);
+    latency_min = 2;
+    latency_max = 2;
+    gap_percent = 0;
+    pattern = "";
+    full_hits = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      vlsu_tb_op gather;
+      vlsu_tb_op scatter;
+      bit [31:0] holds;
+      bit [31:0] vlat;
+      int reads;
+      drain();
+      reg_write(REG_PERF_VLAT, 0);
+      reg_write(REG_PERF_HOLDS, 0);
+      reads = reads_of(gather_line);
+      hold_responses[0] = 1;
+      gather = make_op(0, 0, 0, 1, line_a, 1);
+      run_op(gather);
+      wait_reads(gather_line, reads + 1, "verdict slots");
+      wait_clocks(4);
+
+      // element 0 alone on byte 1 of the gather's line, elements 4 and 5 as a pair in word 0
+      // of another bank 0 line
+      scatter = make_op(1, 1, 0, 6, line_a, 0);
+      scatter.index[0] = 1;
+      scatter.index[4] = 256;
+      scatter.index[5] = 257;
+      for (int n = 1; n < 4; n++) scatter.mask[n] = 0;
+      post_op(scatter);
+      while (!scatter.issued) @(posedge clk);
+      wait_clocks(offset);
+      @(negedge clk);
+      hold_responses[0] = 0;
+      wait_done(scatter);
+      wait_done(gather);
+      drain();
+      reg_read(REG_PERF_VLAT, vlat);
+      reg_read(REG_PERF_HOLDS, holds);
+      pattern = {pattern, $sformatf(" %0d", holds)};
+      if (vlat != 6) fail($sformatf("verdict slots, offset %0d: PERF_VLAT %0d, expected 6", offset, vlat));
+      if (holds == 3) full_hits++;
+    end
+    $display("verdict slots: held first verdicts by release cycle after the scatter's first beat:%s", pattern);
+    if (full_hits == 0) begin
+      fail("verdict slots: no release held the lone element at a response beat while its pair arrived (3 held first verdicts)");
+    end
+    latency_min = 4;
+    latency_max = 30;
+    gap_percent = 10;
+    check_memory("after the verdict-slot sweep");
+  endtask
+
+  // Filled too early, from the allocation model. Each gather takes the same entry of an idle
+  // bank with every return credit free, so its head record is read in the first cycle its
+  // entry counts as filled. The elements lie in words 6 and 7, which the last response beat
+  // writes, so a read ahead of that write returns the previous line's words.
+  task automatic test_first_read();
+    bit [63:0] base;
+    base = window_base + 64'h3_4000;
+    rf_mode = RF_HIGH;
+    for (int i = 0; i < 16; i++) begin
+      bit [63:0] line;
+      vlsu_tb_op op;
+      line = base + 64'(i * 256);
+      gap_percent = i % 2 == 0 ? 0 : 50;
+      latency_min = 2 + i % 3;
+      latency_max = latency_min;
+      drain();
+      case (i % 4)
+        0: op = make_op(0, 0, 3, 1, line + 56, 8);
+        1: op = make_op(0, 0, 3, 2, line + 48, 8);
+        2: op = make_op(0, 0, 2, 1, line + 60, 4);
+        default: op = make_op(0, 0, 0, 2, line + 63, -64'd1);
+      endcase
+      run_op(op);
+      wait_done(op);
+    end
+    gap_percent = 10;
+    latency_min = 4;
+    latency_max = 30;
+    rf_mode = RF_RANDOM;
+    drain();
+  endtask
+
+  // A coalesced gather line in every entry. Older one-element gathers hold i entries with
+  // their lines waiting, so that a gather of 40 one-byte elements on one line takes the next
+  // entry. That entry must stay until its last record has been read, so a bank that freed it
+  // early would wait for a fill that never comes or return another line's bytes.
+  task automatic test_coalesced_every_entry();
+    rf_mode = RF_HIGH;
+    latency_min = 2;
+    latency_max = 6;
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [63:0] lines;
+      lines = window_base + 64'h3_8000 + 64'(bank * 64);
+      for (int i = 0; i < 24; i++) begin
+        vlsu_tb_op op;
+        int waited;
+        drain();
+        hold_responses[bank] = 1;
+        if (i > 0) post_op(make_op(0, 0, 3, i, lines + 256, 256));
+        op = make_op(0, 1, 0, 40, lines, 0);
+        for (int n = 0; n < 64; n++) op.index[n] = 64'((n * 7) % 64);
+        post_op(op);
+        waited = 0;
+        while (!op.ordered && waited < 300) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!op.ordered) fail($sformatf("bank %0d: a 40-element gather behind %0d waiting lines was not accepted", bank, i));
+        @(negedge clk);
+        hold_responses[bank] = 0;
+        wait_done(op);
+      end
+    end
+    latency_min = 4;
+    latency_max = 30;
+    rf_mode = RF_RANDOM;
+    drain();
+  endtask
+
+  // Full record store and full entry table before the end marker. Gathers never hold each
+  // other, so every held first verdict of a gather-only case comes from a full store or table,
+  // and a read of the line before the gather is ordered shows an entry closed ahead of its end
+  // marker.
+  task automatic test_full_store();
+    bit [63:0] base;
+    bit [31:0] holds;
+    base = window_base + 64'hE_0000;
+    rf_mode = RF_RANDOM;
+
+    // records held by an older gather whose line waits for its response, one bank a trial
+    for (int trial = 0; trial < 4; trial++) begin
+      vlsu_tb_op older;
+      vlsu_tb_op op;
+      bit [63:0] older_base;
+      line_t full_line;
+      int width;
+      int reads;
+      bit early;
+      drain();
+      reg_write(REG_PERF_HOLDS, 0);
+      width = trial % 2 == 0 ? 0 : 3;
+      older_base = base + 64'(trial * 1024 + trial * 64);
+      full_line = 42'((older_base + 256) >> 6);
+      hold_responses[trial] = 1;
+      older = make_op(0, 0, 0, trial < 2 ? 8 : 40, older_base, 1);
+      run_op(older);
+      wait_reads(42'(older_base >> 6), reads_of(42'(older_base >> 6)) + 1, "full record store");
+      op = make_op(0, 1, width, 64, older_base + 256, 0);
+      for (int n = 0; n < 64; n++) begin
+        op.index[n] = width == 0 ? 64'($urandom_range(63)) : 64'($urandom_range(7) << 3);
+      end
+      reads = reads_of(full_line);
+      post_op(op);
+      wait_reads(full_line, reads + 1, "full record store");
+      early = !op.ordered;
+      $display("full record store %0d: first read of the gather's line at cycle %0d, %0d of %0d beats taken, ordered %0d",
+               trial, cycle, op.beats_taken, op.beats(), op.ordered);
+      if (!early) fail($sformatf("full record store %0d: the gather's line was read only after the gather was ordered", trial));
+      wait_clocks(60);
+      if (op.ordered) fail($sformatf("full record store %0d: gather ordered while its element had no record", trial));
+      @(negedge clk);
+      hold_responses[trial] = 0;
+      wait_done(op);
+      drain();
+      reg_read(REG_PERF_HOLDS, holds);
+      $display("full record store %0d: %0d reads of the gather's line, PERF_HOLDS %0d", trial,
+               reads_of(full_line) - reads, holds);
+      if (reads_of(full_line) - reads < 2) fail($sformatf("full record store %0d: the gather's line was read %0d times, expected the early read and one after the end marker",
+                                                         trial, reads_of(full_line) - reads));
+      if (holds == 0) fail($sformatf("full record store %0d: no held first verdict", trial));
+    end
+
+    // 64 lines in one bank, more than the table's entries at any size, with slow or held lines
+    for (int trial = 0; trial < 3; trial++) begin
+      vlsu_tb_op older;
+      vlsu_tb_op op;
+      bit [63:0] lines;
+      line_t first_line;
+      int bank;
+      int reads;
+      drain();
+      reg_write(REG_PERF_HOLDS, 0);
+      bank = (trial + 1) % 4;
+      lines = base + 64'h1_0000 + 64'(trial * 64'h1_0000) + 64'(bank * 64);
+      first_line = 42'(lines >> 6);
+      if (trial == 1) begin
+        hold_responses[bank] = 1;
+        older = make_op(0, 0, 3, 16, lines + 64'h8000, 256);
+        post_op(older);
+      end
+      if (trial == 2) begin
+        latency_min = 60;
+        latency_max = 120;
+      end else begin
+        hold_responses[bank] = 1;
+      end
+      op = make_op(0, 0, 3, 64, lines, 256);
+      reads = reads_of(first_line);
+      post_op(op);
+      wait_reads(first_line, reads + 1, "full table");
+      $display("full table %0d: first read at cycle %0d, %0d of %0d beats taken, ordered %0d",
+               trial, cycle, op.beats_taken, op.beats(), op.ordered);
+      if (op.ordered) fail($sformatf("full table %0d: the first line was read only after the gather was ordered", trial));
+      if (trial != 2) begin
+        wait_clocks(60);
+        if (op.ordered) fail($sformatf("full table %0d: gather ordered while the table was full of held lines", trial));
+        @(negedge clk);
+        hold_responses[bank] = 0;
+      end
+      wait_done(op);
+      drain();
+      latency_min = 4;
+      latency_max = 30;
+      reg_read(REG_PERF_HOLDS, holds);
+      $display("full table %0d: PERF_HOLDS %0d", trial, holds);
+      if (holds == 0) fail($sformatf("full table %0d: no held first verdict", trial));
+    end
+
+    // a scatter over 64 lines while bank 0 has no request credits, read back by a gather
+    begin
+      vlsu_tb_op scatter;
+      bit [63:0] lines;
+      lines = base + 64'h4_0000;
+      drain();
+      use_up_credits(base + 64'h5_0000);
+      scatter = make_op(1, 0, 3, 64, lines, 256);
+      post_op(scatter);
+      wait_clocks(150);
+      if (scatter.ordered) fail("full table: scatter ordered while bank 0 could send none of its lines");
+      @(negedge clk);
+      hold_credits[0] = 0;
+      run_op(make_op(0, 0, 3, 64, lines, 256));
+      drain();
+    end
+
+    // A scatter that fills the table and then comes back to the bytes of its first lines, whose
+    // entries it has closed itself. The later elements must reach the cache last.
+    begin
+      vlsu_tb_op scatter;
+      bit [63:0] lines;
+      lines = base + 64'h6_0000;
+      drain();
+      use_up_credits(base + 64'h7_0000);
+      scatter = make_op(1, 1, 3, 64, lines, 0);
+      for (int n = 0; n < 64; n++) scatter.index[n] = n < 50 ? 64'(n * 256) : 64'((n - 50) * 256);
+      post_op(scatter);
+      wait_clocks(150);
+      @(negedge clk);
+      hold_credits[0] = 0;
+      wait_done(scatter);
+      run_op(make_op(0, 0, 3, 50, lines, 256));
+      drain();
+    end
+    check_memory("after full store and table cases");
+  endtask
+
+  // The release-order finding of the cache-port model. A core reset comes with a write half
+  // sent, a read open and credits in flight, the cache banks leave reset one edge before the
+  // block's banks, and a scatter and a gather wait to be taken first after the reset.
+  task automatic test_release_order();
+    bit [63:0] base;
+    vlsu_tb_op gather;
+    vlsu_tb_op first_scatter;
+    vlsu_tb_op first_gather;
+    line_t read_line;
+    int waited;
+    base = window_base + 64'h6_8000;
+    read_line = 42'(base >> 6);
+    drain();
+    cache_reset_delay = 3;
+    hold_responses[0] = 1;
+    hold_credits[0] = 1;
+    gather = make_op(0, 0, 3, 8, base, 8);
+    run_op(gather);
+    wait_reads(read_line, reads_of(read_line) + 1, "release order");
+    post_op(make_op(1, 0, 3, 8, base + 64'h100, 8));
+    post_op(make_op(1, 0, 3, 8, base + 64'h200, 8));
+    waited = 0;
+    while (!(bank_request_credits[0] == 0 && write_open[0]) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!write_open[0]) fail("release order: no write was half sent when the reset came");
+    $display("release order: core reset at cycle %0d with a write half sent, a read open and %0d request credits out",
+             cycle, vlsu_pkg::REQ_CREDITS - bank_request_credits[0]);
+    assert_core_reset();
+    wait_clocks(BANK_RESET_EDGE + 2);
+    @(negedge clk);
+    hold_responses[0] = 0;
+    hold_credits[0] = 0;
+    first_scatter = make_op(1, 0, 3, 8, base + 64'h100, 8);
+    first_gather = make_op(0, 0, 3, 8, base, 8);
+    post_op(first_scatter);
+    post_op(first_gather);
+    wait_clocks(4);
+    @(negedge clk);
+    rst_n = 1;
+    wait_done(first_scatter);
+    wait_done(first_gather);
+    $display("release order: first beat taken at edge %0d after the release", first_beat_edge);
+    drain();
+
+    // the block holds its eight request credits again
+    hold_credits[0] = 1;
+    for (int i = 0; i < 3; i++) post_op(make_op(1, 0, 3, 8, base + 64'h1000 + 64'(i * 256), 8));
+    waited = 0;
+    while (bank_request_credits[0] != 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_clocks(30);
+    if (bank_request_credits[0] != 0) begin
+      fail($sformatf("release order: bank 0 sent %0d request beats on its credits after the reset, expected 8",
+                     vlsu_pkg::REQ_CREDITS - bank_request_credits[0]));
+    end
+    @(negedge clk);
+    hold_credits[0] = 0;
+    drain();
+    cache_reset_delay = 0;
+  endtask
+
+  // ------------------------------------------------------------------
   // main
 
   initial begin
@@ -2514,7 +3471,8 @@ module vlsu_tb;
     endcase
     drain();
     check_memory("at the end");
-    $display("%s: %0d operations finished in %0d cycles", name, completed_ops, cycle);
+    $display("%s: %0d operations finished in %0d cycles, %0d write beats after an idle cycle", name, completed_ops,
+             cycle, write_gaps[0] + write_gaps[1] + write_gaps[2] + write_gaps[3]);
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", name, errors);
     end else begin
