@@ -18,8 +18,10 @@ has a clock tree or routing yet.
 
 ## Targets and results
 
-The figures come from the tree of commit 24ac388: bench, coverage and mutants from its CI
-run, placement from the runs named, whose records in `runs/` give the details. Figures that
+Placement figures come from commit 24ac388 and the runs named, whose records in `runs/`
+give the details. Bench, coverage, mutant and own-check figures come from commit
+812b250, whose RTL changes since 24ac388 touch only the assertions' enables and the reset of
+rf_last; its CI run gave the bench, coverage and mutant figures. Figures that
 rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
@@ -37,15 +39,19 @@ rest on the typical-only SRAM model are estimates.
 | 64-element retire | 8 cycles | 8 | bench, workload run |
 | One-line byte gather | at most 32 cycles | 27 | bench, one_line_gather run |
 | Line and branch coverage | 90% each | top 99.9% of lines and 99.8% of branches, bank 100% and 100% | signoff coverage, CI |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 28 of 30 and 20 of 20, bank 27 of 30 and 18 of 20 | CI, both levels |
-| Hold, skew, IR drop, hold-buffer area, DRC, LVS | see the specification | not run | none yet |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20, bank 30 of 30 and 18 of 20 | CI, both levels |
+| Scan shift through every chain | passes | passes at both levels: 8 chains of 956 or 957 flops in the bank, 8 of 3,879 to 5,631 at the top through all four banks | make checks-sim on bank-a0-place-9 and top-a0-place-9 |
+| Control outputs known after reset (four-state) | none unknown | none at either level (44 bits at the top, 10 in the bank) | make checks-sim, synthesized netlists |
+| Hold, skew, IR drop, hold-buffer area, DRC, LVS | see the specification | not run on a routed layout | none yet |
 
 ## Status
 
 Closed:
-- The specification, interface, integration notes and the design review table in `doc/`.
+- The specification, interface, integration notes and the design review table in `doc/`,
+  with the five cases of the second review (SR-1 to SR-5).
 - Two Murphi models (`make model`): the cache port with a shared reset, and the bank's
-  compare-and-allocate pipeline. Both pass; what they found is in the specification.
+  compare-and-allocate pipeline. Both pass, what they found is in the specification, and
+  each counterexample is a bench case.
 - The full RTL of both levels, with the 40 SRAMs, clock gates and reset synchronizers
   behind wrappers, and a reference model. ENTRIES is 24.
 - The self-checking bench: twelve runs, all passing at both levels, with the three figures
@@ -53,17 +59,22 @@ Closed:
 - Constraints by mode (func, scan) for both levels, the Tcl flow through detailed placement
   with scan at both levels, and the floorplan and scan check, which CI runs on the bank.
 - Placed setup at SS within 55 ps of the clock at both levels.
+- The project's own checks (below), each seen to fail on a bad input. On the placed
+  databases the scan-shift simulation and the four-state simulation pass at both levels,
+  and utilization, outline, channels, SLVT share and hold-buffer area are met.
 
 Open:
 - Size: both levels are well above the plan's cell counts with ENTRIES at its lowest
   allowed value, and the top die is larger than planned (listed in `signoff/pending`).
 - Clock trees, routing, GDS, the bank's routed views, the full `signoff run` at both levels,
-  gate-level simulation, the scan-shift simulation, the four-state simulation, flat
-  timing, the B0 ECO and RTL freeze: none has been run.
-- Mutant survivors, each to be answered by a better test: in the bank's draw, a reset term
-  of bank_cache's response valid, an overlap word-hit term and a same-cycle overlap term of
-  bank_in, bank_sdata's cache_first and bank_cache's read select; in the top's draw, a
-  line-store return hit of bank_sdata and an entry-table match of bank_in.
+  flat timing and skew on a routed layout, the B0 ECO and RTL freeze.
+- Flat timing on the placed levels, with estimated wires and ideal clocks, misses setup by
+  29 ps on the bank's in_stall into the top's crossbar clock gate, and hold at FF by about
+  9 ps at the bank's SRAM inputs, which the clock tree is meant to cover (DR-8).
+- Mutant survivors: the top's draw leaves a line-store return hit of bank_sdata (extra SRAM
+  reads that no output uses), and the bank's draw leaves bank_sdata's cache_first and
+  bank_cache's read select, which cost only return rate, for which the specification gives
+  no figure.
 - Make rebuilds by file dates, so a new checkout reruns every stage.
 
 ## Build and test
@@ -78,6 +89,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `bash .ci/run` | what CI runs: `make test`, the bank through global placement, the early sign-off of both levels and the bank's floorplan check |
 | `make model` | the two Murphi models (about three minutes) |
 | `make bank-place`, `make top-place`, `make place` | synthesis, floorplan, power grid, placement with scan of one or both levels |
+| `make checks-sim` | the scan-shift simulation of every chain and the four-state simulation, at both levels |
+| `make own-checks-bank`, `make own-checks-top` | utilization, outline, channels, SLVT share and hold-buffer area, and at the top flat timing and skew across the hierarchy |
+| `make signoff` | `signoff run` on both levels, then the own checks |
+| `make checks-cases`, `make own-checks-cases` | the bad inputs on which each own check must fail |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
@@ -90,7 +105,8 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, scan) |
 | `flow/` | the Tcl flow: shared library and, per level, setup, floorplan and placement |
-| `scripts/` | own checks (floorplan and scan targets) |
+| `scripts/` | own checks: floorplan and scan targets, scan-shift and four-state simulations, level targets, flat timing |
+| `tests/cases/` | bad inputs for the own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, integration notes, review table, protocol models |
