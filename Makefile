@@ -8,6 +8,7 @@ THREADS ?= 8
 BUILD ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad
+TCLSH ?= tclsh
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM ?= offscreen
 export THREADS
@@ -19,17 +20,34 @@ TOP_SDC ?= constraints/vlsu.func.sdc
 
 BANK := $(BUILD)/vlsu_bank
 TOP := $(BUILD)/vlsu
-LIBRARY := $(wildcard flow/lib/*.tcl)
+STAGE_LIBRARY := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .DELETE_ON_ERROR:
+
+# A stage reruns when the content of its inputs changes, not their dates, so that a new
+# checkout over an old build folder redoes only what changed. Each source input stands in
+# the rules as a checksum file under $(BUILD)/stamps, which is rewritten only when the
+# checksum differs. A missing input fails.
+stamps = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
+
+.PHONY: FORCE
+FORCE:
+
+# The temporary file carries the shell's process number, since make runs of
+# both levels may check one stamp at once.
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(dir $@); \
+	  if sha256sum $* > $@.$$$$; then cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; \
+	  else rm -f $@.$$$$; exit 1; fi
 
 # Each step logs its run time and peak memory beside its output. ABC can
 # hang with a long TMPDIR, so synthesis runs with /tmp.
 run = mkdir -p $(dir $@) $(2)/logs && /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(2)/logs/resources.txt
 
-.PHONY: all synth place views bank-synth bank-floorplan bank-place-global bank-place bank-views \
-	top-synth top-floorplan top-place-global top-place ci-place clean-bank clean-top
+.PHONY: all synth place views bank-synth bank-floorplan bank-place-global bank-place bank-cts bank-route \
+	bank-final bank-views top-synth top-floorplan top-place-global top-place \
+	ci-place clean-bank clean-top
 
 all: place
 synth: bank-synth top-synth
@@ -42,18 +60,22 @@ bank-synth: $(BANK)/synth/vlsu_bank.v
 bank-floorplan: $(BANK)/floorplan.odb
 bank-place-global: $(BANK)/place_global.odb
 bank-place: $(BANK)/place.odb
+bank-cts: $(BANK)/cts.odb
+bank-route: $(BANK)/route/final.odb
+bank-final: $(BANK)/final/vlsu_bank.gds
 bank-views: $(BANK)/views/vlsu_bank.lef $(BANK)/views/vlsu_bank_ss.lib $(BANK)/views/vlsu_bank_ff.lib $(BANK)/views/vlsu_bank_tt.lib
 
-$(BANK)/synth/vlsu_bank.v: flow/synth.tcl flow/vlsu_bank/setup.tcl flow/lib/kit.tcl $(BANK_JSON) $(call rtl_files,$(BANK_JSON))
+$(BANK)/synth/vlsu_bank.v: $(call stamps,flow/synth.tcl flow/vlsu_bank/setup.tcl flow/lib/kit.tcl $(BANK_JSON) $(call rtl_files,$(BANK_JSON)))
 	$(call run,bank synth,$(BANK)) env TMPDIR=/tmp BLOCK=vlsu_bank DESIGN_JSON=$(BANK_JSON) SYNTH_DIR=$(BANK)/synth \
 	  BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) $(YOSYS) -q -l $(BANK)/logs/synth.log -c flow/synth.tcl
 
-$(BANK)/floorplan.odb: $(BANK)/synth/vlsu_bank.v flow/vlsu_bank/floorplan.tcl flow/vlsu_bank/setup.tcl $(LIBRARY) $(BANK_SDC)
+$(BANK)/floorplan.odb: $(BANK)/synth/vlsu_bank.v \
+	  $(call stamps,flow/vlsu_bank/floorplan.tcl flow/vlsu_bank/setup.tcl $(STAGE_LIBRARY) flow/lib/pins.tcl $(BANK_SDC))
 	$(call run,bank floorplan,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/floorplan.tcl > $(BANK)/logs/floorplan.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/floorplan.log; exit 1)
 
-$(BANK)/place_global.odb: $(BANK)/floorplan.odb flow/vlsu_bank/place.tcl
+$(BANK)/place_global.odb: $(BANK)/floorplan.odb $(call stamps,flow/vlsu_bank/place.tcl flow/lib/scan.tcl)
 	$(call run,bank place_global,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=global \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/place.tcl > $(BANK)/logs/place_global.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/place_global.log; exit 1)
@@ -63,13 +85,40 @@ $(BANK)/place.odb: $(BANK)/place_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/place.tcl > $(BANK)/logs/place.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/place.log; exit 1)
 
-# Abstract and timing views of the placed bank, one corner a session
-$(BANK)/views/vlsu_bank.lef: $(BANK)/place.odb flow/lib/views.tcl
+$(BANK)/cts.odb: $(BANK)/place.odb $(call stamps,flow/vlsu_bank/cts.tcl flow/lib/cts.tcl)
+	$(call run,bank cts,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/cts.tcl > $(BANK)/logs/cts.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/cts.log; exit 1)
+
+# Routing in three steps: global with repair, detailed with fill, and the
+# final database with its extraction and timing at both corners
+$(BANK)/route_global.odb: $(BANK)/cts.odb $(call stamps,flow/vlsu_bank/route.tcl flow/lib/route.tcl)
+	$(call run,bank route_global,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=global \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route_global.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/route_global.log; exit 1)
+
+$(BANK)/route.odb: $(BANK)/route_global.odb
+	$(call run,bank route,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=detail \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/route.log; exit 1)
+
+$(BANK)/route/final.odb: $(BANK)/route.odb
+	$(call run,bank route_final,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=final \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route_final.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/route_final.log; exit 1)
+
+$(BANK)/final/vlsu_bank.gds: $(BANK)/route/final.odb $(call stamps,flow/vlsu_bank/final.tcl flow/lib/final.tcl)
+	$(call run,bank gds,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
+	  $(TCLSH) flow/vlsu_bank/final.tcl > $(BANK)/logs/final.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/final.log; exit 1)
+
+# Abstract and timing views of the routed bank, one corner a session
+$(BANK)/views/vlsu_bank.lef: $(BANK)/route/final.odb $(call stamps,flow/lib/views.tcl)
 	$(call run,bank views lef,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=lef \
 	  $(OPENROAD) -no_splash -exit flow/lib/views.tcl > $(BANK)/logs/views_lef.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/views_lef.log; exit 1)
 
-$(BANK)/views/vlsu_bank_%.lib: $(BANK)/place.odb flow/lib/views.tcl
+$(BANK)/views/vlsu_bank_%.lib: $(BANK)/route/final.odb $(call stamps,flow/lib/views.tcl)
 	$(call run,bank views $*,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=$* \
 	  $(OPENROAD) -no_splash -exit flow/lib/views.tcl > $(BANK)/logs/views_$*.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/views_$*.log; exit 1)
@@ -81,17 +130,17 @@ top-floorplan: $(TOP)/floorplan.odb
 top-place-global: $(TOP)/place_global.odb
 top-place: $(TOP)/place.odb
 
-$(TOP)/synth/vlsu.v: flow/synth.tcl flow/vlsu/setup.tcl flow/lib/kit.tcl $(TOP_JSON) $(call rtl_files,$(TOP_JSON))
+$(TOP)/synth/vlsu.v: $(call stamps,flow/synth.tcl flow/vlsu/setup.tcl flow/lib/kit.tcl $(TOP_JSON) $(call rtl_files,$(TOP_JSON)))
 	$(call run,top synth,$(TOP)) env TMPDIR=/tmp BLOCK=vlsu DESIGN_JSON=$(TOP_JSON) SYNTH_DIR=$(TOP)/synth \
 	  BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(YOSYS) -q -l $(TOP)/logs/synth.log -c flow/synth.tcl
 
-$(TOP)/floorplan.odb: $(TOP)/synth/vlsu.v $(BANK)/views/vlsu_bank.lef flow/vlsu/floorplan.tcl flow/vlsu/setup.tcl $(LIBRARY) $(TOP_SDC) \
-	  $(BANK)/views/vlsu_bank_ss.lib $(BANK)/views/vlsu_bank_ff.lib
+$(TOP)/floorplan.odb: $(TOP)/synth/vlsu.v $(BANK)/views/vlsu_bank.lef $(BANK)/views/vlsu_bank_ss.lib $(BANK)/views/vlsu_bank_ff.lib \
+	  $(call stamps,flow/vlsu/floorplan.tcl flow/vlsu/setup.tcl $(STAGE_LIBRARY) flow/lib/pins.tcl $(TOP_SDC))
 	$(call run,top floorplan,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/floorplan.tcl > $(TOP)/logs/floorplan.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/floorplan.log; exit 1)
 
-$(TOP)/place_global.odb: $(TOP)/floorplan.odb flow/vlsu/place.tcl
+$(TOP)/place_global.odb: $(TOP)/floorplan.odb $(call stamps,flow/vlsu/place.tcl flow/lib/scan.tcl)
 	$(call run,top place_global,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=global \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/place.tcl > $(TOP)/logs/place_global.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/place_global.log; exit 1)

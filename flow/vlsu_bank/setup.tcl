@@ -52,3 +52,21 @@ set scan_band 2.0
 set slew_margin 10
 set cap_margin 10
 set path_limit_ps -55
+
+# Clock tree
+# Each SRAM's clocks are taken ahead of the flops that drive its inputs, so
+# that the clock meets the SRAM's 50 ps input hold: about 55 ps at SS and at
+# least 30 ps at FF, where the tree is about twice as fast.
+set clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_advance_ps 55
+set sram_clock_advance_fast_ps 30
+set setup_margin_ps 10
+set hold_margin_ps 10
+
+# Routing
+# Global-route capacity held back for pin access and vias on the lower
+# layers, where the cells' pins and the rails crowd. M5 and M6 keep all of
+# theirs, because M6 is the only horizontal layer over the SRAMs.
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0 M6 0}

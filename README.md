@@ -59,6 +59,8 @@ Closed:
 - Constraints by mode (func, scan) for both levels, the Tcl flow through detailed placement
   with scan at both levels, and the floorplan and scan check, which CI runs on the bank.
 - Placed setup at SS within 55 ps of the clock at both levels.
+- Make reruns a stage only when the content of its inputs changes, so a new checkout over
+  an old build folder redoes only what changed.
 - The project's own checks (below), each seen to fail on a bad input. On the placed
   databases the scan-shift simulation and the four-state simulation pass at both levels,
   and utilization, outline, channels, SLVT share and hold-buffer area are met.
@@ -66,8 +68,15 @@ Closed:
 Open:
 - Size: both levels are well above the plan's cell counts with ENTRIES at its lowest
   allowed value, and the top die is larger than planned (listed in `signoff/pending`).
-- Clock trees, routing, GDS, the bank's routed views, the full `signoff run` at both levels,
-  flat timing and skew on a routed layout, the B0 ECO and RTL freeze.
+- The flow's clock-tree, routing, GDS and view stages of the bank are in make
+  (`make bank-cts`, `bank-route`, `bank-final`, `bank-views`), and the top's scripts are
+  written but not yet in make. Only the bank's clock tree and global route have run to the
+  end so far, on the bank's run 8 placement. The top's clock tree and routing, both GDS, the bank's routed views, the
+  full `signoff run` at both levels, flat timing and skew on a routed layout, the B0 ECO
+  and RTL freeze are still to do.
+- The bank's clock tree and global route (run bank-a0-route-1): no overflow, setup met at
+  SS by 10.1 ps, hold met at FF by 9.5 ps (10.6 ps at the SRAM inputs), with 5.5% of the
+  cell area in hold buffers. Its detailed route had not finished by this commit.
 - Flat timing on the placed levels, with estimated wires and ideal clocks, misses setup by
   29 ps on the bank's in_stall into the top's crossbar clock gate, and hold at FF by about
   9 ps at the bank's SRAM inputs, which the clock tree is meant to cover (DR-8).
@@ -75,7 +84,6 @@ Open:
   reads that no output uses), and the bank's draw leaves bank_sdata's cache_first and
   bank_cache's read select, which cost only return rate, for which the specification gives
   no figure.
-- Make rebuilds by file dates, so a new checkout reruns every stage.
 
 ## Build and test
 
@@ -89,6 +97,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `bash .ci/run` | what CI runs: `make test`, the bank through global placement, the early sign-off of both levels and the bank's floorplan check |
 | `make model` | the two Murphi models (about three minutes) |
 | `make bank-place`, `make top-place`, `make place` | synthesis, floorplan, power grid, placement with scan of one or both levels |
+| `make bank-cts`, `make bank-route`, `make bank-final`, `make bank-views` | the bank's clock tree with timing repair, routing, GDS, and its abstract and timing views from the routed database |
 | `make checks-sim` | the scan-shift simulation of every chain and the four-state simulation, at both levels |
 | `make own-checks-bank`, `make own-checks-top` | utilization, outline, channels, SLVT share and hold-buffer area, and at the top flat timing and skew across the hierarchy |
 | `make signoff` | `signoff run` on both levels, then the own checks |
@@ -104,7 +113,7 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 | `model/` | reference model, SRAM simulation model, Murphi models |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, scan) |
-| `flow/` | the Tcl flow: shared library and, per level, setup, floorplan and placement |
+| `flow/` | the Tcl flow: shared library and, per level, setup, floorplan, placement, clock tree, routing and GDS |
 | `scripts/` | own checks: floorplan and scan targets, scan-shift and four-state simulations, level targets, flat timing |
 | `tests/cases/` | bad inputs for the own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
