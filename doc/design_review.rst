@@ -90,8 +90,9 @@ runs are named by their plusargs.
      - high
      - Each SRAM's clock is taken from the register tree ahead of the flops that feed it,
        about 50 ps at SS. The tap is picked for at least 30 ps at FF.
-     - bank and top clock-tree and route runs with the hold-buffer area and the SRAM input
-       hold slack at FF, to be run
+     - bank-a0-route-1: after the bank's clock tree the SRAM inputs have 7.3 ps of hold
+       at FF before any repair, and 10.6 ps after global route with 5.5% of the cell area
+       in hold buffers. The top's run is still to be made.
    * - DR-9
      - 64 one-byte elements at unit stride lie in one line and one bank, which takes two a
        cycle, so they need 32 cycles.
