@@ -92,9 +92,28 @@ The global route of attempt 2::
     M6              393228         80366           20.44%             0 /  0 /  0
     Total          2135792        731737           34.26%             0 /  0 /  0
 
+Detailed routing of attempt 2 took 52 minutes at five threads (4 h 6 min of
+CPU, 9.7 GB) and converged in eight iterations::
+
+    [INFO DRT-0199]   Number of violations = 18660.
+    [INFO DRT-0199]   Number of violations = 3643.
+    [INFO DRT-0199]   Number of violations = 3065.
+    [INFO DRT-0199]   Number of violations = 92.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 428166 um.
+    Total number of vias = 568261.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+The filler list names the LVT fillers alone, and the placer wants one for
+each threshold flavour of the rows' cells. The stage writes its database only
+after filling, so the 52 minutes of routing were lost. The filler list must
+name the fillers of every flavour that the level uses, and the stage should
+save the routed database before it fills. No extraction, routed timing, GDS
+or routed views exist yet.
+
 Run times at five threads: 2,552 s for the clock tree of attempt 2 (2,938 s
 for attempt 1), most of it hold repair, and 3,262 s (attempt 1) and about 30
-minutes (attempt 2) for global routing with repair. The detailed route of
-attempt 2 was in its second iteration with about 7,000 violations after 40
-minutes when this record was written, so its outcome, the extracted timing,
-the GDS and the bank's routed views are not in this record.
+minutes (attempt 2) for global routing with repair.

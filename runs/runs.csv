@@ -19,3 +19,4 @@ top-a0-place-8,vlsu,place,23.1,0.0,-9.1,,,8775,82.1,53662
 top-a0-place-9,vlsu,place,41.0,0.0,-9.1,,,8744,82.0,53488
 bank-a0-route-1,vlsu_bank,global route (attempt 1),7.7,0.0,0.8,0,,7026,58.9,46362
 bank-a0-route-1,vlsu_bank,global route (attempt 2),10.1,0.0,9.5,0,,6814,57.5,43942
+bank-a0-route-1,vlsu_bank,detailed route (attempt 2; stopped at filler insertion),,,,,0,,,
