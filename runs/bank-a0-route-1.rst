@@ -107,12 +107,12 @@ CPU, 9.7 GB) and converged in eight iterations::
     [INFO ANT-0001] Found 0 pin violations.
     [ERROR DPL-0050] No fillers found for RVTN.
 
-The filler list names the LVT fillers alone, and the placer wants one for
-each threshold flavour of the rows' cells. The stage writes its database only
-after filling, so the 52 minutes of routing were lost. The filler list must
-name the fillers of every flavour that the level uses, and the stage should
-save the routed database before it fills. No extraction, routed timing, GDS
-or routed views exist yet.
+The filler list named the LVT fillers alone, and the placer wants fillers of
+each threshold implant that the rows' cells carry (LVTN, RVTN, SLVTN). The
+stage writes its database only after filling, so the 52 minutes of routing
+were lost. The list now names the pair of every flavour. On this run's
+global-routed database it places 211,647 fillers, and the placement check
+passes. No extraction, routed timing, GDS or routed views exist yet.
 
 Run times at five threads: 2,552 s for the clock tree of attempt 2 (2,938 s
 for attempt 1), most of it hold repair, and 3,262 s (attempt 1) and about 30

@@ -1,8 +1,14 @@
 # Routing: congestion, router markers, extraction and pictures
 
-# The kit's filler cells, of the flops' Vt. The kit's LEF has neither
-# antenna rules nor a diode cell.
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The kit's filler cells. The filler placer wants fillers of each threshold
+# implant that the rows' cells carry (DPL-0050 names the one it lacks), so
+# every flavour the flow uses has its pair. The kit's LEF has neither antenna
+# rules nor a diode cell.
+set filler_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 set extraction_rules $kit_dir/rcx_patterns.rules
 
 # Global route that stops on any overflow, with the congestion report of

@@ -77,8 +77,8 @@ Open:
 - The bank's clock tree and global route (run bank-a0-route-1): no overflow, setup met at
   SS by 10.1 ps, hold met at FF by 9.5 ps (10.6 ps at the SRAM inputs), with 5.5% of the
   cell area in hold buffers. Its detailed route converged to no violations and no antenna
-  faults in 52 minutes, but the stage stopped at filler insertion (the filler list names
-  only the LVT fillers) before saving, so no routed database exists yet.
+  faults in 52 minutes, but the stage stopped at filler insertion (the filler list named
+  only the LVT fillers, now fixed) before saving, so no routed database exists yet.
 - Flat timing on the placed levels, with estimated wires and ideal clocks, misses setup by
   29 ps on the bank's in_stall into the top's crossbar clock gate, and hold at FF by about
   9 ps at the bank's SRAM inputs, which the clock tree is meant to cover (DR-8).
