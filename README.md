@@ -12,17 +12,18 @@ placed four times, and the top `vlsu`.
 
 <img src="runs/bank-a0-place-9.png" alt="Bank partition after detailed placement" width="280">
 
-The design is **not signed off**. It is at the trial-netlist stage: the full RTL passes its
-bench, and both levels are placed at 900 MHz within 55 ps of the clock at SS, but no level
-has a clock tree or routing yet.
+The design is **not signed off**. The full RTL passes its bench, both levels are placed at
+900 MHz within 55 ps of the clock at SS, and the bank has a clock tree and a global route,
+but no level has a routed database yet.
 
 ## Targets and results
 
 Placement figures come from commit 24ac388 and the runs named, whose records in `runs/`
 give the details. Bench, coverage, mutant and own-check figures come from commit
 812b250, whose RTL changes since 24ac388 touch only the assertions' enables and the reset of
-rf_last; its CI run gave the bench, coverage and mutant figures. Figures that
-rest on the typical-only SRAM model are estimates.
+rf_last; its CI run gave the bench, coverage and mutant figures. The bank's clock-tree and
+global-route figures come from the stages of commit 717b71d. Figures that rest on the
+typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +43,9 @@ rest on the typical-only SRAM model are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20, bank 30 of 30 and 18 of 20 | CI, both levels |
 | Scan shift through every chain | passes | passes at both levels: 8 chains of 956 or 957 flops in the bank, 8 of 3,879 to 5,631 at the top through all four banks | make checks-sim on bank-a0-place-9 and top-a0-place-9 |
 | Control outputs known after reset (four-state) | none unknown | none at either level (44 bits at the top, 10 in the bank) | make checks-sim, synthesized netlists |
-| Hold, skew, IR drop, hold-buffer area, DRC, LVS | see the specification | not run on a routed layout | none yet |
+| Bank after global route | setup and hold met | WNS +10.1 ps at SS, hold +9.5 ps at FF (SRAM inputs +10.6 ps), no overflow (estimate) | bank-a0-route-1 |
+| Hold-buffer area | under 8% of cell area | 5.5% in the bank after global route | bank-a0-route-1 |
+| Skew, IR drop, DRC, LVS, routed timing | see the specification | not run on a routed layout | none yet |
 
 ## Status
 
@@ -70,10 +73,9 @@ Open:
   allowed value, and the top die is larger than planned (listed in `signoff/pending`).
 - The flow's clock-tree, routing, GDS and view stages of the bank are in make
   (`make bank-cts`, `bank-route`, `bank-final`, `bank-views`), and the top's scripts are
-  written but not yet in make. Only the bank's clock tree and global route have run to the
-  end so far, on the bank's run 8 placement. The top's clock tree and routing, both GDS, the bank's routed views, the
-  full `signoff run` at both levels, flat timing and skew on a routed layout, the B0 ECO
-  and RTL freeze are still to do.
+  written but not yet in make. The top's clock tree and routing, both GDS, the bank's
+  routed views, the full `signoff run` at both levels, flat timing and skew on a routed
+  layout, the B0 ECO and RTL freeze are still to do.
 - The bank's clock tree and global route (run bank-a0-route-1): no overflow, setup met at
   SS by 10.1 ps, hold met at FF by 9.5 ps (10.6 ps at the SRAM inputs), with 5.5% of the
   cell area in hold buffers. Its detailed route converged to no violations and no antenna
