@@ -1,4 +1,4 @@
-# vlsu routing: global with repair, detailed with fill, final extraction
+# vlsu routing: global with repair, detailed, then fill and extraction
 
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
@@ -45,23 +45,23 @@ if {$step eq "detail"} {
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
   check_antennas -report_file $build_dir/reports/antennas.rpt
   puts "router markers: [router_markers $build_dir/reports/route_drc.rpt]"
-
-  # Fill every row
-  filler_placement $filler_cells
-  check_placement -verbose
-  global_connect
-  require_supplies
   save_stage route
   exit
 }
 
-# Final database, then extraction and timing at both corners. The database
-# and DEF are written ahead of the extraction, which drops the router's
-# patches.
+# Fill every row
 read_db [stage_file route]
 read_timing $corners $vts $macro_libs
 set_dont_use $dont_use_cells
 set_parasitics
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+require_supplies
+
+# Final database, then extraction and timing at both corners. The database
+# and DEF are written ahead of the extraction, which drops the router's
+# patches.
 file mkdir $build_dir/route
 write_db $build_dir/route/final.odb
 write_def $build_dir/route/final.def
