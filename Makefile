@@ -45,8 +45,8 @@ $(BUILD)/stamps/%.sha: FORCE
 # hang with a long TMPDIR, so synthesis runs with /tmp.
 run = mkdir -p $(dir $@) $(2)/logs && /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(2)/logs/resources.txt
 
-.PHONY: all synth place views bank-synth bank-floorplan bank-place-global bank-place bank-cts bank-route \
-	bank-final bank-views top-synth top-floorplan top-place-global top-place \
+.PHONY: all synth place views bank-synth bank-floorplan bank-place-global bank-place bank-cts bank-route bank-eco \
+	bank-final bank-views top-synth top-floorplan top-place-global top-place top-cts top-route top-eco top-final \
 	ci-place clean-bank clean-top
 
 all: place
@@ -61,7 +61,8 @@ bank-floorplan: $(BANK)/floorplan.odb
 bank-place-global: $(BANK)/place_global.odb
 bank-place: $(BANK)/place.odb
 bank-cts: $(BANK)/cts.odb
-bank-route: $(BANK)/route/final.odb
+bank-route: $(BANK)/route.odb
+bank-eco: $(BANK)/eco.odb
 bank-final: $(BANK)/final/vlsu_bank.gds
 bank-views: $(BANK)/views/vlsu_bank.lef $(BANK)/views/vlsu_bank_ss.lib $(BANK)/views/vlsu_bank_ff.lib $(BANK)/views/vlsu_bank_tt.lib
 
@@ -90,8 +91,8 @@ $(BANK)/cts.odb: $(BANK)/place.odb $(call stamps,flow/vlsu_bank/cts.tcl flow/lib
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/cts.tcl > $(BANK)/logs/cts.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/cts.log; exit 1)
 
-# Routing in three steps: global with repair, detailed with fill, and the
-# final database with its extraction and timing at both corners
+# Routing in three steps: global with repair, detailed, and after the ECO the
+# fill with the final database, its extraction and timing at both corners
 $(BANK)/route_global.odb: $(BANK)/cts.odb $(call stamps,flow/vlsu_bank/route.tcl flow/lib/route.tcl)
 	$(call run,bank route_global,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=global \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route_global.log 2>&1 \
@@ -102,7 +103,13 @@ $(BANK)/route.odb: $(BANK)/route_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/route.log; exit 1)
 
-$(BANK)/route/final.odb: $(BANK)/route.odb
+# ECO on the routed database for the last misses on the extracted wires
+$(BANK)/eco.odb: $(BANK)/route.odb $(call stamps,flow/vlsu_bank/eco.tcl flow/lib/eco.tcl)
+	$(call run,bank eco,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/eco.tcl > $(BANK)/logs/eco.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/eco.log; exit 1)
+
+$(BANK)/route/final.odb: $(BANK)/eco.odb
 	$(call run,bank route_final,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=final \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route_final.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/route_final.log; exit 1)
@@ -129,6 +136,10 @@ top-synth: $(TOP)/synth/vlsu.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place-global: $(TOP)/place_global.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
+top-final: $(TOP)/final/vlsu.gds
 
 $(TOP)/synth/vlsu.v: $(call stamps,flow/synth.tcl flow/vlsu/setup.tcl flow/lib/kit.tcl $(TOP_JSON) $(call rtl_files,$(TOP_JSON)))
 	$(call run,top synth,$(TOP)) env TMPDIR=/tmp BLOCK=vlsu DESIGN_JSON=$(TOP_JSON) SYNTH_DIR=$(TOP)/synth \
@@ -150,6 +161,37 @@ $(TOP)/place.odb: $(TOP)/place_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu/place.tcl > $(TOP)/logs/place.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/place.log; exit 1)
 
+$(TOP)/cts.odb: $(TOP)/place.odb $(call stamps,flow/vlsu/cts.tcl flow/lib/cts.tcl)
+	$(call run,top cts,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/cts.tcl > $(TOP)/logs/cts.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/cts.log; exit 1)
+
+$(TOP)/route_global.odb: $(TOP)/cts.odb $(call stamps,flow/vlsu/route.tcl flow/lib/route.tcl)
+	$(call run,top route_global,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=global \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route_global.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/route_global.log; exit 1)
+
+$(TOP)/route.odb: $(TOP)/route_global.odb
+	$(call run,top route,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=detail \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/route.log; exit 1)
+
+$(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/eco.tcl flow/lib/eco.tcl)
+	$(call run,top eco,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/eco.log; exit 1)
+
+$(TOP)/route/final.odb: $(TOP)/eco.odb
+	$(call run,top route_final,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=final \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route_final.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/route_final.log; exit 1)
+
+# The bank's GDS is merged into the top's
+$(TOP)/final/vlsu.gds: $(TOP)/route/final.odb $(BANK)/final/vlsu_bank.gds $(call stamps,flow/vlsu/final.tcl flow/lib/final.tcl)
+	$(call run,top gds,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
+	  $(TCLSH) flow/vlsu/final.tcl > $(TOP)/logs/final.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/final.log; exit 1)
+
 # Tests: the bench, its mutants and the lock at both levels
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -165,10 +207,10 @@ test-vlsu_bank test-vlsu: test-%:
 ci-place: bank-place-global
 
 clean-bank:
-	rm -rf $(BANK)/synth $(BANK)/*.odb $(BANK)/reports $(BANK)/views $(BANK)/logs
+	rm -rf $(BANK)/synth $(BANK)/*.odb $(BANK)/route $(BANK)/final $(BANK)/reports $(BANK)/views $(BANK)/logs
 
 clean-top:
-	rm -rf $(TOP)/synth $(TOP)/*.odb $(TOP)/reports $(TOP)/logs
+	rm -rf $(TOP)/synth $(TOP)/*.odb $(TOP)/route $(TOP)/final $(TOP)/reports $(TOP)/logs
 
 # Own checks: scan shift and four-state simulations, then sign-off with flat timing and
 # the level targets

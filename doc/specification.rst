@@ -662,10 +662,18 @@ Skew and IR drop
 ~~~~~~~~~~~~~~~~
 
 Skew is held within 100 ps across the hierarchy. The top's tree delivers clk to each bank's
-clock pin early by the bank's insertion delay, which is to be measured on the routed
-bank. The static IR-drop limit of 3% per rail is shared between the levels, because their
-drops add. A bank may drop 1.0% and the top 2.0%, with 1.5 mW assumed for each SRAM (12 mW
-in a bank).
+clock pin early by the bank's insertion delay, which is measured on the routed bank. That
+puts the top's clk registers about 550 ps behind the clk port at SS. axi_clk has a tree of
+its own for 54 registers, about 70 ps deep, and is timed together with clk, so a chain of
+BUFx4 at its root brings its registers to within 10 ps of the mean clk arrival at the top's
+registers (20 buffers on the first top tree).
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops
+add. A bank may drop 1.0% and the top 2.0%, with 1.5 mW assumed for each SRAM (12 mW in a
+bank). The bank's supply pins are its M6 straps, so its drop builds up in the M5 straps and
+vias that reach each SRAM's M4 bars. With M5 straps every 5.4 um the drop at an SRAM was
+1.04%. Over the SRAMs they are therefore every 2.7 um, which gave 0.61% on the same
+placement.
 
 Hold-buffer area
 ~~~~~~~~~~~~~~~~

@@ -20,3 +20,5 @@ top-a0-place-9,vlsu,place,41.0,0.0,-9.1,,,8744,82.0,53488
 bank-a0-route-1,vlsu_bank,global route (attempt 1),7.7,0.0,0.8,0,,7026,58.9,46362
 bank-a0-route-1,vlsu_bank,global route (attempt 2),10.1,0.0,9.5,0,,6814,57.5,43942
 bank-a0-route-1,vlsu_bank,detailed route (attempt 2; stopped at filler insertion),,,,,0,,,
+bank-a0-route-2,vlsu_bank,routed (extracted),-14.3,-59.1,5.1,0,0,6814,57.5,43942
+bank-a0-route-3,vlsu_bank,global route (route-1 clock tree; margins 35 ps and 25%; stopped before detailed route),34.6,0.0,9.5,0,,6836,57.6,44158

@@ -23,6 +23,14 @@ what = "latch"
 names = ["scan_lockup_axi_clk"]
 reason = "lock-up latch between the axi_clk and clk segments of scan chain 7"
 
+# The flow stitches the scan chains after synthesis, so the RTL and the synthesized netlist
+# leave scan_out low and scan_in unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in placement, after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vlsu.func.sdc"]

@@ -10,6 +10,14 @@ gds = "build/vlsu_bank/final/vlsu_bank.gds"
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
 
+# The flow stitches the scan chains after synthesis, so the RTL and the synthesized netlist
+# leave scan_out low and scan_in unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in placement, after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vlsu_bank.func.sdc"]

@@ -269,10 +269,33 @@ proc hold_buffer_share {} {
   return [list $count $area]
 }
 
+# The census with the filler cells taken out, as the utilization counts it
+proc without_fillers {census} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      incr count
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+        dict incr census $vt -1
+      }
+    }
+  }
+  dict incr census cells [expr {-$count}]
+  dict set census slvt_pct [expr {100.0 * [dict get $census SL] / max(1, [dict get $census cells])}]
+  dict set census cell_area [expr {[dict get $census cell_area] - $area}]
+  dict set census utilization [expr {100.0 * ([dict get $census cell_area] + [dict get $census tap_area] \
+    + [dict get $census macro_area]) / [dict get $census core_area]}]
+  return $census
+}
+
 # Stage report with setup and hold at both corners, the clocks' arrivals at
 # their registers, the SRAM inputs at FF and the hold buffers
 proc report_corners {stage clocks sram_master} {
-  set census [cell_census]
+  set census [without_fillers [cell_census]]
   set figures [dict create]
   foreach scene {SS FF} {
     dict set figures setup_wns_$scene [corner_slack $scene max]
@@ -337,5 +360,43 @@ proc report_bank_clocks {master clock} {
       puts [format "%s %s: %s at %.1f ps, %.1f ps ahead of the top's registers" \
         $scene [get_full_name $inst] $clock $arrival [expr {$registers - $arrival}]]
     }
+  }
+}
+
+# A clock that is timed together with another but enters on a port of its
+# own gets a tree of its own, far shorter than one that is balanced to the
+# banks. Buffers go in at its root until its registers' mean arrival at SS
+# is within the tolerance of the other clock's. Each timing update costs
+# about half a minute, so each round adds half the buffers that the last
+# round's delay asks for. Rounds of the full count overshot by 18 ps, since
+# the first buffer, which drives the tree, is slower than the rest.
+proc match_clock_latency {clock reference buffer tolerance_ps} {
+  set target [lindex [register_latency $reference SS] 1]
+  set bterm [[ord::get_db_block] findBTerm $clock]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  set count 0
+  set step 0.0
+  set gap [expr {$target - [lindex [register_latency $clock SS] 1]}]
+  while {$gap > $tolerance_ps} {
+    set batch [expr {$step > 0 ? max(1, int(($gap - $tolerance_ps) / $step / 2)) : 1}]
+    if {$count + $batch > 100} {
+      error "$clock: 100 buffers at the root would leave it $gap ps early"
+    }
+    for {set index 0} {$index < $batch} {incr index} {
+      estimate_parasitics -placement
+      insert_buffer -net [[$bterm getNet] getName] -buffer_cell $buffer -location $location \
+        -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_$count
+      incr count
+    }
+    estimate_parasitics -placement
+    set last $gap
+    set gap [expr {$target - [lindex [register_latency $clock SS] 1]}]
+    set step [expr {($last - $gap) / $batch}]
+  }
+  foreach scene {SS FF} {
+    puts [format "%s: %d buffers at the root; registers at %.1f ps at %s, %s at %.1f ps" $clock $count \
+      [lindex [register_latency $clock $scene] 1] $scene $reference [lindex [register_latency $reference $scene] 1]]
   }
 }

@@ -19,13 +19,16 @@ set detached [detach_clock_pins $sram $sram_clock_pins]
 # double-spacing rule on its upper nets, the global router counted about 200
 # tracks for a net in the cells under the SRAMs, which its obstruction
 # leaves nearly closed.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Early SRAM clocks
 hang_sram_clocks $detached clk $sram_clock_buffer $sram_clock_advance_ps $sram_clock_advance_fast_ps
+
+# axi_clk registers at the mean arrival of clk
+match_clock_latency axi_clk clk $axi_clock_buffer $axi_clock_tolerance_ps
 
 # Port budgets from the built trees
 set ::clock_tree_built 1

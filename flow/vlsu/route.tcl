@@ -23,11 +23,11 @@ if {$step eq "global"} {
   # The scan enable's case analysis is lifted while repair_design runs, as
   # in placement.
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports scan_en]
   legalize_routed
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin_ps -verbose
+  repair_timing -setup -setup_margin $route_setup_margin_ps -verbose
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
   legalize_routed
 
@@ -50,7 +50,7 @@ if {$step eq "detail"} {
 }
 
 # Fill every row
-read_db [stage_file route]
+read_db [stage_file eco]
 read_timing $corners $vts $macro_libs
 set_dont_use $dont_use_cells
 set_parasitics

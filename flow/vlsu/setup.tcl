@@ -63,6 +63,14 @@ set path_limit_ps -55
 # its inputs, about 55 ps at SS and at least 30 ps at FF, so that the clock
 # meets the SRAM's 50 ps input hold.
 set clock_buffer BUFx12_ASAP7_75t_L
+# Leaf clusters at most 20 um across, as in the bank, where the builder's
+# default of 50 um let a leaf net reach flops 33 um from the rest and their
+# clock transition exceed the limit of 60 ps at TT
+set clock_cluster_diameter 20
+# axi_clk is timed together with clk, so its registers must see the same
+# insertion delay, which is the banks' own in the clk tree.
+set axi_clock_buffer BUFx4_ASAP7_75t_L
+set axi_clock_tolerance_ps 10
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_clock_advance_ps 55
@@ -72,6 +80,19 @@ set hold_margin_ps 10
 
 # Routing
 # Global-route capacity held back for pin access and vias on the lower
-# layers, where the cells' pins and the rails crowd. M5 and M6 keep all of
-# theirs, because M6 is the only horizontal layer over the SRAMs.
+# layers, where the cells' pins and the rails crowd. M5 to M7 keep all of
+# theirs, because M6 is the only horizontal layer over the SRAMs and M7 the
+# only one over the banks.
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0 M6 0 M7 0}
+
+# Repair on the global route aims this far inside the limits, as in the
+# bank, whose extracted wires cost 24 ps of setup slack against the global
+# route's estimate and took 25 nets past the 160 ps transition limit
+set route_setup_margin_ps 35
+set route_slew_margin 25
+
+# ECO
+# Sign-off holds clock pins to 60 ps of transition at TT. The ECO reads SS
+# and FF, where the transition is higher, and splits any leaf with a clock
+# pin over 60 ps there.
+set eco_clock_slew_ps 60

@@ -17,8 +17,8 @@ set detached [detach_clock_pins $sram $sram_clock_pins]
 # double-spacing rule on its upper nets, the global router counted about 200
 # tracks for a net in the cells under the SRAMs, which its obstruction
 # leaves nearly closed.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

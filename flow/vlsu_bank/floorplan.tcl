@@ -151,8 +151,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# Over the SRAMs the M5 straps come at half the pitch. With the core's pitch
+# the drop at an SRAM was 1.04% of VDD, above the bank's share of 1%.
 define_pdn_grid -name sram -macro -cells $sram -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$grid_pitch / 2}] \
+  -offset [expr {0.3 + $grid_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -58,6 +58,10 @@ set path_limit_ps -55
 # that the clock meets the SRAM's 50 ps input hold: about 55 ps at SS and at
 # least 30 ps at FF, where the tree is about twice as fast.
 set clock_buffer BUFx12_ASAP7_75t_L
+# Leaf clusters at most 20 um across. At the builder's default of 50 um, one
+# leaf net of the bank reached two flops 33 um from the rest, whose clock
+# transition was 75 ps at TT against the limit of 60.
+set clock_cluster_diameter 20
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_clock_advance_ps 55
@@ -70,3 +74,15 @@ set hold_margin_ps 10
 # layers, where the cells' pins and the rails crowd. M5 and M6 keep all of
 # theirs, because M6 is the only horizontal layer over the SRAMs.
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0 M6 0}
+
+# Repair on the global route aims this far inside the limits, since the
+# extracted wires of the first routed bank cost 24 ps of setup slack and
+# took 25 nets past the 160 ps transition limit (to 176 ps)
+set route_setup_margin_ps 35
+set route_slew_margin 25
+
+# ECO
+# Sign-off holds clock pins to 60 ps of transition at TT. The ECO reads SS
+# and FF, where the transition is higher, and splits any leaf with a clock
+# pin over 60 ps there.
+set eco_clock_slew_ps 60
