@@ -103,9 +103,13 @@ $(BANK)/route.odb: $(BANK)/route_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/route.log; exit 1)
 
-# ECO on the routed database for the last misses on the extracted wires
+# ECO on the routed database for the last misses on the extracted wires: one
+# session finds the threshold swaps, a second applies them to the routed wires
 $(BANK)/eco.odb: $(BANK)/route.odb $(call stamps,flow/vlsu_bank/eco.tcl flow/lib/eco.tcl)
-	$(call run,bank eco,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
+	$(call run,bank eco repair,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=repair \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/eco.tcl > $(BANK)/logs/eco_repair.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/eco_repair.log; exit 1)
+	$(call run,bank eco apply,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=apply \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/eco.tcl > $(BANK)/logs/eco.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/eco.log; exit 1)
 
@@ -177,7 +181,10 @@ $(TOP)/route.odb: $(TOP)/route_global.odb
 	  || (tail -20 $(TOP)/logs/route.log; exit 1)
 
 $(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/eco.tcl flow/lib/eco.tcl)
-	$(call run,top eco,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
+	$(call run,top eco repair,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=repair \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco_repair.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/eco_repair.log; exit 1)
+	$(call run,top eco apply,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=apply \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/eco.log; exit 1)
 

@@ -400,3 +400,76 @@ proc match_clock_latency {clock reference buffer tolerance_ps} {
       [lindex [register_latency $clock $scene] 1] $scene $reference [lindex [register_latency $reference $scene] 1]]
   }
 }
+
+# Register clock pins below a clock net, through the tree's buffers
+proc tree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The tree builder delays each clock gate's input to balance its branch
+# against the free registers, but the gated registers of the top still came
+# out up to 90 ps early. Each gate whose registers' mean arrival at SS is
+# early by a buffer's delay or more gets that many buffers ahead of its clock
+# pin. They are made in the database directly, since insert_buffer needs the
+# wires estimated again before each one, which takes minutes here.
+proc trim_gated_branches {clock buffer delay_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set target [lindex [register_latency $clock SS] 1]
+  set counts {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set count [expr {int(($target - [mean [lmap pin $sinks {clock_arrival $pin SS}]]) / $delay_ps)}]
+    if {$count >= 1} {
+      lappend counts $inst $count
+    }
+  }
+  set added 0
+  foreach {inst count} $counts {
+    set clock_pin [$inst findITerm CLK]
+    set box [$inst getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+      set name gate_delay_$added
+      set delay [odb::dbInst_create $block $master $name]
+      $delay setLocation [$box xMin] [$box yMin]
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$delay findITerm Y] connect $net
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  lassign [register_latency $clock SS] least average greatest
+  puts [format "%s: %d buffers ahead of %d clock gates; registers from %.1f to %.1f ps at SS, mean %.1f (%.1f before)" \
+    $clock $added [expr {[llength $counts] / 2}] $least $greatest $average $target]
+}

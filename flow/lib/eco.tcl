@@ -1,4 +1,4 @@
-# ECO on the routed database: extraction, repair and incremental routing
+# ECO on the routed database: extraction, misses and threshold swaps
 
 # Extracted wires of the routed layout, read for every corner
 proc read_extracted {spef} {
@@ -10,24 +10,33 @@ proc read_extracted {spef} {
   }
 }
 
-# Instance masters before repair, so that only new and resized cells move
-proc instance_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-proc changed_instances {masters} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+# Drivers of pins over their transition limit go to the SLVT flavour of the
+# same cell, whose layout and pins are those of the LVT and RVT ones. Flops
+# keep theirs, since a faster flop broke hold on its scan path.
+proc faster_slew_drivers {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set swapped 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL faster]} {
+        $inst swapMaster [[ord::get_db] findMaster $faster]
+        incr swapped
+      }
     }
   }
-  return $changed
+  return $swapped
 }
 
 # Register clock pins whose transition is over the limit at any loaded
@@ -42,55 +51,7 @@ proc slow_clock_leaves {limit_ps} {
   return $leaves
 }
 
-# Mean place of some pins, in microns
-proc pin_center {pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set dbu [[ord::get_db_block] getDefUnits]
-  set count [llength $pins]
-  return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
-}
-
-# Detailed placement that moves only the given instances. The others are
-# locked around it.
-proc place_changed {changed} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Every signal net loses its wires ahead of a detailed route. On a routed
-# database the detailed router took every net from its guides again over the
-# old wires, and its first iteration reported 1.4 million violations.
-proc unroute_signal_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
-# Misses that the ECO repairs: setup at SS, hold at FF, transition, and
+# Misses that an ECO would mend: setup at SS, hold at FF, transition, and
 # clock pins over their own limit
 proc eco_misses {leaves} {
   set misses {}
@@ -106,5 +67,62 @@ proc eco_misses {leaves} {
   if {[dict size $leaves]} {
     lappend misses "[dict size $leaves] clock leaves over the clock pins' limit"
   }
+  if {![llength $misses]} {
+    lappend misses none
+  }
   return $misses
+}
+
+# Instance masters, by instance name
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# The swaps that repair made, as lines of instance and new master
+proc write_swaps {masters file} {
+  set channel [open $file w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] ne $master} {
+      puts $channel [list [$inst getName] $master]
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+proc apply_swaps {file} {
+  set block [ord::get_db_block]
+  set channel [open $file]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    incr count
+  }
+  close $channel
+  return $count
+}
+
+# Signal nets with two pins or more and no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
 }

@@ -24,6 +24,9 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Gated branches to the free registers' latency
+trim_gated_branches clk $clock_buffer $gate_delay_ps
+
 # Early SRAM clocks
 hang_sram_clocks $detached clk $sram_clock_buffer $sram_clock_advance_ps $sram_clock_advance_fast_ps
 

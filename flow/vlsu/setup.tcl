@@ -67,6 +67,8 @@ set clock_buffer BUFx12_ASAP7_75t_L
 # default of 50 um let a leaf net reach flops 33 um from the rest and their
 # clock transition exceed the limit of 60 ps at TT
 set clock_cluster_diameter 20
+# A BUFx12 ahead of a clock gate adds about 24 ps at SS
+set gate_delay_ps 24
 # axi_clk is timed together with clk, so its registers must see the same
 # insertion delay, which is the banks' own in the clk tree.
 set axi_clock_buffer BUFx4_ASAP7_75t_L
