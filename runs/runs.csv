@@ -22,3 +22,13 @@ bank-a0-route-1,vlsu_bank,global route (attempt 2),10.1,0.0,9.5,0,,6814,57.5,439
 bank-a0-route-1,vlsu_bank,detailed route (attempt 2; stopped at filler insertion),,,,,0,,,
 bank-a0-route-2,vlsu_bank,routed (extracted),-14.3,-59.1,5.1,0,0,6814,57.5,43942
 bank-a0-route-3,vlsu_bank,global route (route-1 clock tree; margins 35 ps and 25%; stopped before detailed route),34.6,0.0,9.5,0,,6836,57.6,44158
+top-a0-cts-1,vlsu,clock tree (after repair; database not saved),-83.6,-1121.1,-78.5,,,10090,83.5,69263
+bank-a0-eco-1,vlsu_bank,ECO with a full detailed route (extracted),-31.8,-165.2,-2.0,,0,6826,57.6,44096
+bank-a0-eco-2,vlsu_bank,ECO by threshold swaps on bank-a0-route-2 (extracted),10.7,0.0,5.1,,,6814,57.5,43942
+bank-a0-route-4,vlsu_bank,place,-5.4,-20.1,-9.7,,,6170,55.2,37468
+bank-a0-route-4,vlsu_bank,clock tree,3.4,0.0,5.4,,,6759,59.2,43259
+bank-a0-route-4,vlsu_bank,global route,31.3,0.0,9.2,0,,6894,60.1,44821
+bank-a0-route-4,vlsu_bank,detailed route (extracted),-25.1,-46.3,-8.3,0,0,6894,60.1,44821
+bank-a0-route-4,vlsu_bank,ECO by threshold swaps and final (extracted),14.2,0.0,-8.5,0,0,6894,60.1,44821
+top-a0-route-1,vlsu,place,22.2,0.0,-9.3,,,8747,82.0,53516
+top-a0-route-1,vlsu,clock tree,-1.2,-1.2,-108.7,,,9992,83.4,67760

@@ -10,42 +10,44 @@ order to the register file, eight elements a cycle. The block is built in ASAP7 
 at SS, 0.63 V, 100 C, as two levels: the bank partition `vlsu_bank`, hardened once and
 placed four times, and the top `vlsu`.
 
-<img src="runs/bank-a0-place-9.png" alt="Bank partition after detailed placement" width="280">
+<img src="runs/bank-a0-route-4.png" alt="Routed bank partition" width="280">
 
-The design is **not signed off**. The full RTL passes its bench, both levels are placed at
-900 MHz within 55 ps of the clock at SS, and the bank has a clock tree and a global route,
-but no level has a routed database yet.
+The design is **not signed off**. The full RTL passes its bench at both levels. The bank
+is built by make from its RTL to GDS and timing views (run bank-a0-route-4, above), and a
+full `signoff run` on it passes 24 checks and fails three, all on its clock tree. The top is
+placed and has a clock tree (run top-a0-route-1), but no routed database yet.
 
 ## Targets and results
 
-Placement figures come from commit 24ac388 and the runs named, whose records in `runs/`
-give the details. Bench, coverage, mutant and own-check figures come from commit
-812b250, whose RTL changes since 24ac388 touch only the assertions' enables and the reset of
-rf_last; its CI run gave the bench, coverage and mutant figures. The bank's clock-tree and
-global-route figures come from the stages of commit 717b71d. Figures that rest on the
-typical-only SRAM model are estimates.
+Figures come from the runs named, whose records in `runs/` give the details, and those of
+bank-a0-route-4 from commit be83b7e. Bench, coverage and mutant figures come from the CI
+run of that commit. Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, bank, after placement | WNS within -55 ps now, 0 at sign-off | -25.1 ps (estimate) | bank-a0-place-9 |
-| Setup at SS, top, after placement | WNS within -55 ps now, 0 at sign-off | +41.0 ps (estimate) | top-a0-place-9 |
-| Bank cells | 26,000 planned | 34,561 at synthesis, 37,464 placed (ENTRIES 24) | bank-a0-place-9 |
-| Top cells | 19,000 planned | 45,040 at synthesis, 53,488 placed | top-a0-place-9 |
-| Bank utilization | 56% | 55.2% after placement | bank-a0-place-9 |
-| Bank outline | near-square | 125.7 x 125.3 um die | bank-a0-place-9 |
-| Channels between banks | at most 10 um | 8.64 um | top-a0-place-9 |
-| SLVT share | at most 28% of cells a level | 0% bank, 0.07% top | bank-a0-place-9, top-a0-place-9 |
+| Bank setup at SS, routed | WNS 0 | +14.2 ps (estimate) | bank-a0-route-4 |
+| Bank hold at FF, routed | 0 | -8.5 ps (estimate) | bank-a0-route-4 |
+| Transition on signal nets, bank | at most 160 ps | 4 pins over | bank-a0-route-4 |
+| Top setup at SS, after the clock tree | WNS 0 at sign-off | -1.2 ps (estimate) | top-a0-route-1 |
+| Top hold at FF, after the clock tree | 0 at sign-off | -108.7 ps, with 12,944 hold buffers (9.4% of cell area) | top-a0-route-1 |
+| Bank cells | 26,000 planned | 34,763 at synthesis, 44,821 routed (ENTRIES 24) | bank-a0-route-4 |
+| Top cells | 19,000 planned | 45,040 at synthesis, 53,516 placed | top-a0-route-1 |
+| Bank utilization | 56% | 60.1% routed | bank-a0-route-4 |
+| Bank outline | near-square | 126.1 x 125.3 um die | bank-a0-route-4 |
+| Channels between banks | at most 10 um | 8.64 um | top-a0-route-1 |
+| SLVT share | at most 28% of cells a level | 1.7% bank routed, 0.07% top placed | bank-a0-route-4, top-a0-place-9 |
+| Hold-buffer area | under 8% of cell area | 6.1% in the bank | bank-a0-route-4 |
+| Bank IR drop | 1.0% of VDD | 0.74% (5.2 mV, estimate) | bank-a0-route-4 |
+| Bank DRC, LVS, routing | clean | pass (drc, lvs, routing and grid checks of `signoff run`) | bank-a0-route-4 |
+| Skew across the hierarchy | at most 100 ps | not measured on a routed top; the bank's registers alone spread 142 ps at SS | bank-a0-route-4 |
 | 64-element gather issue | 16 cycles | 16 | bench, workload run |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | bench, workload run |
 | 64-element retire | 8 cycles | 8 | bench, workload run |
 | One-line byte gather | at most 32 cycles | 27 | bench, one_line_gather run |
 | Line and branch coverage | 90% each | top 99.9% of lines and 99.8% of branches, bank 100% and 100% | signoff coverage, CI |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20, bank 30 of 30 and 18 of 20 | CI, both levels |
-| Scan shift through every chain | passes | passes at both levels: 8 chains of 956 or 957 flops in the bank, 8 of 3,879 to 5,631 at the top through all four banks | make checks-sim on bank-a0-place-9 and top-a0-place-9 |
-| Control outputs known after reset (four-state) | none unknown | none at either level (44 bits at the top, 10 in the bank) | make checks-sim, synthesized netlists |
-| Bank after global route | setup and hold met | WNS +10.1 ps at SS, hold +9.5 ps at FF (SRAM inputs +10.6 ps), no overflow (estimate) | bank-a0-route-1 |
-| Hold-buffer area | under 8% of cell area | 5.5% in the bank after global route | bank-a0-route-1 |
-| Skew, IR drop, DRC, LVS, routed timing | see the specification | not run on a routed layout | none yet |
+| Scan shift through every chain | passes | passes on the routed bank (8 chains of 956 or 957 flops) and on the placed top | make scan-sim-bank on bank-a0-route-4, make checks-sim on top-a0-place-9 |
+| Control outputs known after reset (four-state) | none unknown | none at either level | make checks-sim, synthesized netlists |
 
 ## Status
 
@@ -59,31 +61,44 @@ Closed:
   behind wrappers, and a reference model. ENTRIES is 24.
 - The self-checking bench: twelve runs, all passing at both levels, with the three figures
   on target. Coverage and mutants are in CI.
-- Constraints by mode (func, scan) for both levels, the Tcl flow through detailed placement
-  with scan at both levels, and the floorplan and scan check, which CI runs on the bank.
-- Placed setup at SS within 55 ps of the clock at both levels.
-- Make reruns a stage only when the content of its inputs changes, so a new checkout over
-  an old build folder redoes only what changed.
-- The project's own checks (below), each seen to fail on a bad input. On the placed
-  databases the scan-shift simulation and the four-state simulation pass at both levels,
-  and utilization, outline, channels, SLVT share and hold-buffer area are met.
+- Constraints by mode (func, scan) for both levels, and the floorplan and scan check, which
+  CI runs on the bank.
+- The whole flow in make for both levels: synthesis, floorplan and power grid, placement
+  with scan, clock trees, global and detailed routing, an ECO stage on the routed database,
+  fill, extraction, GDS and the bank's views. Make reruns a stage only when the content of
+  its inputs changes.
+- The bank through every stage (bank-a0-route-4), and a full `signoff run` on it.
+- The project's own checks, each seen to fail on a bad input.
 
 Open:
+- The bank's sign-off misses, listed in `signoff/pending`: hold at FF 7.6 ps short on five
+  endpoints, port-register skew of 98.1 ps at SS against 55.6 ps, and six clock pins and
+  four SRAM clock-buffer inputs over their transition limits.
+  Everything else passed, among it setup, equivalence, RTL match, gate-level simulation,
+  DRC, LVS, routing and IR drop.
+- The bank's clock tree. On the extracted wires its registers spread from 245.9 to
+  388.4 ps at SS, against 57 ps at the tree. The east strip's port registers hang on one
+  slow leaf behind the SRAM columns, which sets hold at FF and the slow clock pins.
+- The top's clock tree. Balancing clk to the banks' insertion delay puts the top's
+  registers far behind the port (about 670 ps at SS with the routed bank's views), and
+  axi_clk's registers are now brought to the same arrival (top-a0-cts-1). Each clock gate's
+  branch is now delayed to the free registers' mean, which took the spread from 190 to
+  136 ps at the tree (top-a0-route-1). Hold at FF is still 108.7 ps short after 12,944 hold
+  buffers, worst on the banks' verdict outputs into the completion tracker (u_cmpl.vrd_*).
+  At SS the top's registers sit at a mean of 670 ps, about 135 ps after the bank's flops
+  (pin at 220 to 262 ps, flops 290 ps behind it on average), so the tree builder's balance
+  to the bank's views is still to be traced.
+- The top's routing, GDS and `signoff run`, flat timing and skew on a routed layout, the B0
+  ECO and RTL freeze.
 - Size: both levels are well above the plan's cell counts with ENTRIES at its lowest
-  allowed value, and the top die is larger than planned (listed in `signoff/pending`).
-- The flow's clock-tree, routing, GDS and view stages of the bank are in make
-  (`make bank-cts`, `bank-route`, `bank-final`, `bank-views`), and the top's scripts are
-  written but not yet in make. The top's clock tree and routing, both GDS, the bank's
-  routed views, the full `signoff run` at both levels, flat timing and skew on a routed
-  layout, the B0 ECO and RTL freeze are still to do.
-- The bank's clock tree and global route (run bank-a0-route-1): no overflow, setup met at
-  SS by 10.1 ps, hold met at FF by 9.5 ps (10.6 ps at the SRAM inputs), with 5.5% of the
-  cell area in hold buffers. Its detailed route converged to no violations and no antenna
-  faults in 52 minutes, but the stage stopped at filler insertion (the filler list named
-  only the LVT fillers, now fixed) before saving, so no routed database exists yet.
+  allowed value, the top die is larger than planned, and the routed bank is at 60.1%
+  utilization against 56% (listed in `signoff/pending`).
 - Flat timing on the placed levels, with estimated wires and ideal clocks, misses setup by
   29 ps on the bank's in_stall into the top's crossbar clock gate, and hold at FF by about
-  9 ps at the bank's SRAM inputs, which the clock tree is meant to cover (DR-8).
+  9 ps at the bank's SRAM inputs.
+- The ECO stage changes a routed database only by threshold swaps, since a repair followed
+  by a full detailed route gave worse setup than before (bank-a0-eco-1). Misses that need
+  new cells go back to the stages before routing.
 - Mutant survivors: the top's draw leaves a line-store return hit of bank_sdata (extra SRAM
   reads that no output uses), and the bank's draw leaves bank_sdata's cache_first and
   bank_cache's read select, which cost only return rate, for which the specification gives
@@ -101,7 +116,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `bash .ci/run` | what CI runs: `make test`, the bank through global placement, the early sign-off of both levels and the bank's floorplan check |
 | `make model` | the two Murphi models (about three minutes) |
 | `make bank-place`, `make top-place`, `make place` | synthesis, floorplan, power grid, placement with scan of one or both levels |
-| `make bank-cts`, `make bank-route`, `make bank-final`, `make bank-views` | the bank's clock tree with timing repair, routing, GDS, and its abstract and timing views from the routed database |
+| `make bank-cts`, `make bank-route`, `make bank-eco`, `make bank-final`, `make bank-views` | the bank's clock tree with timing repair, global and detailed routing, the ECO by threshold swaps on the routed database, GDS, and its abstract and timing views |
+| `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the same stages for the top, whose GDS takes in the bank's |
 | `make checks-sim` | the scan-shift simulation of every chain and the four-state simulation, at both levels |
 | `make own-checks-bank`, `make own-checks-top` | utilization, outline, channels, SLVT share and hold-buffer area, and at the top flat timing and skew across the hierarchy |
 | `make signoff` | `signoff run` on both levels, then the own checks |
@@ -117,7 +133,7 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 | `model/` | reference model, SRAM simulation model, Murphi models |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, scan) |
-| `flow/` | the Tcl flow: shared library and, per level, setup, floorplan, placement, clock tree, routing and GDS |
+| `flow/` | the Tcl flow: shared library and, per level, setup, floorplan, placement, clock tree, routing, ECO and GDS |
 | `scripts/` | own checks: floorplan and scan targets, scan-shift and four-state simulations, level targets, flat timing |
 | `tests/cases/` | bad inputs for the own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
