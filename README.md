@@ -139,4 +139,4 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, integration notes, review table, protocol models |
-| `runs/` | run table, run records, layout pictures |
+| `runs/` | run table, run records, layout pictures, and `signoff.csv`, which `signoff run --record` writes |
