@@ -666,7 +666,9 @@ clock pin early by the bank's insertion delay, which is measured on the routed b
 puts the top's clk registers about 550 ps behind the clk port at SS. axi_clk has a tree of
 its own for 54 registers, about 70 ps deep, and is timed together with clk, so a chain of
 BUFx4 at its root brings its registers to within 10 ps of the mean clk arrival at the top's
-registers (20 buffers on the first top tree).
+registers (25 buffers on the tree of run top-a0-route-1). The tree builder leaves the
+registers behind some clock gates early, so each gate whose registers arrive a buffer's
+delay or more before the mean gets that many BUFx12 ahead of its clock pin.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops
 add. A bank may drop 1.0% and the top 2.0%, with 1.5 mW assumed for each SRAM (12 mW in a
