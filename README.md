@@ -20,8 +20,8 @@ placed and has a clock tree (run top-a0-route-1), but no routed database yet.
 ## Targets and results
 
 Figures come from the runs named, whose records in `runs/` give the details, and those of
-bank-a0-route-4 from commit be83b7e. Bench, coverage and mutant figures come from the CI
-run of that commit. Figures that rest on the typical-only SRAM model are estimates.
+bank-a0-route-4 from the flow of commit be83b7e. Bench, coverage and mutant figures come
+from the CI run of commit 1dd3ff9, which has the same RTL and bench. Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
