@@ -64,7 +64,8 @@ bank-cts: $(BANK)/cts.odb
 bank-route: $(BANK)/route.odb
 bank-eco: $(BANK)/eco.odb
 bank-final: $(BANK)/final/vlsu_bank.gds
-bank-views: $(BANK)/views/vlsu_bank.lef $(BANK)/views/vlsu_bank_ss.lib $(BANK)/views/vlsu_bank_ff.lib $(BANK)/views/vlsu_bank_tt.lib
+bank-views: $(BANK)/views/vlsu_bank.lef $(BANK)/views/vlsu_bank_ss.lib $(BANK)/views/vlsu_bank_ff.lib $(BANK)/views/vlsu_bank_tt.lib \
+	  $(BANK)/views/vlsu_bank_clock.txt
 
 $(BANK)/synth/vlsu_bank.v: $(call stamps,flow/synth.tcl flow/vlsu_bank/setup.tcl flow/lib/kit.tcl $(BANK_JSON) $(call rtl_files,$(BANK_JSON)))
 	$(call run,bank synth,$(BANK)) env TMPDIR=/tmp BLOCK=vlsu_bank DESIGN_JSON=$(BANK_JSON) SYNTH_DIR=$(BANK)/synth \
@@ -134,6 +135,13 @@ $(BANK)/views/vlsu_bank_%.lib: $(BANK)/route/final.odb $(call stamps,flow/lib/vi
 	  $(OPENROAD) -no_splash -exit flow/lib/views.tcl > $(BANK)/logs/views_$*.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/views_$*.log; exit 1)
 
+# The routed bank's clock insertion delay at each corner, to which the top
+# delays the clock at the bank's pins
+$(BANK)/views/vlsu_bank_clock.txt: $(BANK)/route/final.odb $(call stamps,flow/lib/insertion.tcl)
+	$(call run,bank views clock,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank \
+	  $(OPENROAD) -no_splash -exit flow/lib/insertion.tcl > $(BANK)/logs/views_clock.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/views_clock.log; exit 1)
+
 # Top level, with the bank as a hardened block
 
 top-synth: $(TOP)/synth/vlsu.v
@@ -165,7 +173,7 @@ $(TOP)/place.odb: $(TOP)/place_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu/place.tcl > $(TOP)/logs/place.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/place.log; exit 1)
 
-$(TOP)/cts.odb: $(TOP)/place.odb $(call stamps,flow/vlsu/cts.tcl flow/lib/cts.tcl)
+$(TOP)/cts.odb: $(TOP)/place.odb $(BANK)/views/vlsu_bank_clock.txt $(call stamps,flow/vlsu/cts.tcl flow/lib/cts.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow/lib/reorder.tcl)
 	$(call run,top cts,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/cts.tcl > $(TOP)/logs/cts.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/cts.log; exit 1)

@@ -9,13 +9,26 @@ source flow/vlsu/setup.tcl
 set_thread_count $threads
 set step $::env(STEP)
 
+proc legalize_congested {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
+
 if {$step eq "global"} {
   open_clocked_stage [stage_file cts]
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  route_globally $build_dir/reports/congestion.rpt
+  # The sequencer's input pins on the west edge take up to four hold
+  # buffers each at FF, since their least input delay is 0 and their
+  # registers sit up to 70 ps after the mean arrival. The strip beside them
+  # still had 678 overflows after three rounds, and 610 after fifty on the
+  # tree before the chains were reordered. This global route keeps what
+  # overflow is left after twenty rounds, and the detailed router takes it.
+  global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 20 \
+    -allow_congestion -verbose
   estimate_parasitics -global_routing
   report_corners route_global_first {clk axi_clk} $sram
 
@@ -25,11 +38,11 @@ if {$step eq "global"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports scan_en]
-  legalize_routed
+  legalize_congested
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $route_setup_margin_ps -verbose
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
-  legalize_routed
+  legalize_congested
 
   # Reports and database
   estimate_parasitics -global_routing
@@ -56,6 +69,15 @@ set_dont_use $dont_use_cells
 set_parasitics
 filler_placement $filler_cells
 check_placement -verbose
+
+# Verilog holds nets and instances in one name space, and the clock stage
+# names each delay buffer and the net that it drives alike
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 global_connect
 require_supplies
 
