@@ -32,3 +32,8 @@ bank-a0-route-4,vlsu_bank,detailed route (extracted),-25.1,-46.3,-8.3,0,0,6894,6
 bank-a0-route-4,vlsu_bank,ECO by threshold swaps and final (extracted),14.2,0.0,-8.5,0,0,6894,60.1,44821
 top-a0-route-1,vlsu,place,22.2,0.0,-9.3,,,8747,82.0,53516
 top-a0-route-1,vlsu,clock tree,-1.2,-1.2,-108.7,,,9992,83.4,67760
+top-a0-route-2,vlsu,clock tree (A: delay at the bank pins),-63.3,-175.8,-58.0,,,10137,83.5,69675
+top-a0-route-2,vlsu,clock tree (B: banks off the tree),-78.0,-201.6,1.2,,,9864,83.2,66069
+top-a0-route-2,vlsu,global route (B; failed after 50 rounds),,,,610,,,,
+top-a0-route-2,vlsu,clock tree (C: chains reordered),-9.9,-19.5,1.5,,,9653,83.0,63184
+top-a0-route-2,vlsu,global route (C; overflow kept after 20 rounds; before repair),-206.9,-2197.3,-285.7,923,,9653,83.0,63184

@@ -15,7 +15,9 @@ placed four times, and the top `vlsu`.
 The design is **not signed off**. The full RTL passes its bench at both levels. The bank
 is built by make from its RTL to GDS and timing views (run bank-a0-route-4, above), and a
 full `signoff run` on it passes 24 checks and fails three, all on its clock tree. The top is
-placed and has a clock tree (run top-a0-route-1), but no routed database yet.
+placed and has a clock tree that meets hold at both corners and misses setup by 9.9 ps (run
+top-a0-route-2), but its global route overflows beside the reorder SRAMs, and it has no
+routed database yet.
 
 ## Targets and results
 
@@ -28,15 +30,16 @@ from the CI run of commit 1dd3ff9, which has the same RTL and bench. Figures tha
 | Bank setup at SS, routed | WNS 0 | +14.2 ps (estimate) | bank-a0-route-4 |
 | Bank hold at FF, routed | 0 | -8.5 ps (estimate) | bank-a0-route-4 |
 | Transition on signal nets, bank | at most 160 ps | 4 pins over | bank-a0-route-4 |
-| Top setup at SS, after the clock tree | WNS 0 at sign-off | -1.2 ps (estimate) | top-a0-route-1 |
-| Top hold at FF, after the clock tree | 0 at sign-off | -108.7 ps, with 12,944 hold buffers (9.4% of cell area) | top-a0-route-1 |
+| Top setup at SS, after the clock tree | WNS 0 at sign-off | -9.9 ps (estimate) | top-a0-route-2 |
+| Top hold at FF, after the clock tree | 0 at sign-off | +1.5 ps, with 8,436 hold buffers (estimate) | top-a0-route-2 |
+| Top global route | no overflow | 923 overflows after 20 rounds, beside the reorder SRAMs | top-a0-route-2 |
 | Bank cells | 26,000 planned | 34,763 at synthesis, 44,821 routed (ENTRIES 24) | bank-a0-route-4 |
 | Top cells | 19,000 planned | 45,040 at synthesis, 53,516 placed | top-a0-route-1 |
 | Bank utilization | 56% | 60.1% routed | bank-a0-route-4 |
 | Bank outline | near-square | 126.1 x 125.3 um die | bank-a0-route-4 |
 | Channels between banks | at most 10 um | 8.64 um | top-a0-route-1 |
 | SLVT share | at most 28% of cells a level | 1.7% bank routed, 0.07% top placed | bank-a0-route-4, top-a0-place-9 |
-| Hold-buffer area | under 8% of cell area | 6.1% in the bank | bank-a0-route-4 |
+| Hold-buffer area | under 8% of cell area | 6.1% in the bank, 6.4% at the top after its clock tree | bank-a0-route-4, top-a0-route-2 |
 | Bank IR drop | 1.0% of VDD | 0.74% (5.2 mV, estimate) | bank-a0-route-4 |
 | Bank DRC, LVS, routing | clean | pass (drc, lvs, routing and grid checks of `signoff run`) | bank-a0-route-4 |
 | Skew across the hierarchy | at most 100 ps | not measured on a routed top; the bank's registers alone spread 142 ps at SS | bank-a0-route-4 |
@@ -79,15 +82,14 @@ Open:
 - The bank's clock tree. On the extracted wires its registers spread from 245.9 to
   388.4 ps at SS, against 57 ps at the tree. The east strip's port registers hang on one
   slow leaf behind the SRAM columns, which sets hold at FF and the slow clock pins.
-- The top's clock tree. Balancing clk to the banks' insertion delay puts the top's
-  registers far behind the port (about 670 ps at SS with the routed bank's views), and
-  axi_clk's registers are now brought to the same arrival (top-a0-cts-1). Each clock gate's
-  branch is now delayed to the free registers' mean, which took the spread from 190 to
-  136 ps at the tree (top-a0-route-1). Hold at FF is still 108.7 ps short after 12,944 hold
-  buffers, worst on the banks' verdict outputs into the completion tracker (u_cmpl.vrd_*).
-  At SS the top's registers sit at a mean of 670 ps, about 135 ps after the bank's flops
-  (pin at 220 to 262 ps, flops 290 ps behind it on average), so the tree builder's balance
-  to the bank's views is still to be traced.
+- The top's global route (top-a0-route-2). The banks' clock pins now come off the tree and
+  take buffer chains from the port, so that the banks' registers meet the top's mean arrival
+  within 11 ps, and the scan chains run in order of clock arrival. Hold is met at both
+  corners after the clock tree with 8,436 hold buffers (6.4%), and setup misses by 9.9 ps.
+  The global route still overflows beside the reorder SRAMs, where the sequencer's inputs
+  take four hold buffers each: 923 overflows remained after twenty rounds, and some clock
+  wires took detours there. The run's detailed route had not ended when its figures were
+  written.
 - The top's routing, GDS and `signoff run`, flat timing and skew on a routed layout, the B0
   ECO and RTL freeze.
 - Size: both levels are well above the plan's cell counts with ENTRIES at its lowest
