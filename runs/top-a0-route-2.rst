@@ -128,8 +128,12 @@ Open
 - Repair on the global route and the detailed route of attempt C had not
   ended when this record was written. The top has no routed database yet.
 - The hold buffers at the sequencer's inputs, which crowd the strip beside
-  the reorder SRAMs. The registers behind those inputs need their clock at
-  or before the mean arrival, or the buffers need to stand nearer to them.
+  the reorder SRAMs. Of the 709 registers behind those inputs, 257 (among
+  them the 256 beat_data registers) receive the clock 20 to 27 ps after the
+  mean arrival at FF, and 367 receive it 10 to 20 ps before it (attempt C,
+  after the clock tree). The late ones need their clock at or before the
+  mean, from an earlier tap, or their hold buffers need to stand nearer to
+  them than to the pins.
 - Setup at SS: the sequencer's inputs into u_seqif.alloc_after and
   u_seqif.groups_free_q took 444 ps of input delay and missed by up to
   78 ps in attempt B, and by 9.9 ps after repair in attempt C.

@@ -21,8 +21,9 @@ routed database yet.
 
 ## Targets and results
 
-Figures come from the runs named, whose records in `runs/` give the details, and those of
-bank-a0-route-4 from the flow of commit be83b7e. Bench, coverage and mutant figures come
+Figures come from the runs named, whose records in `runs/` give the details, those of
+bank-a0-route-4 from the flow of commit be83b7e, and those of top-a0-route-2 from the flow
+of commit f360a30. Bench, coverage and mutant figures come
 from the CI run of commit 1dd3ff9, which has the same RTL and bench. Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
