@@ -87,7 +87,7 @@ $(BANK)/place.odb: $(BANK)/place_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/place.tcl > $(BANK)/logs/place.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/place.log; exit 1)
 
-$(BANK)/cts.odb: $(BANK)/place.odb $(call stamps,flow/vlsu_bank/cts.tcl flow/lib/cts.tcl)
+$(BANK)/cts.odb: $(BANK)/place.odb $(call stamps,flow/vlsu_bank/cts.tcl flow/lib/cts.tcl flow/lib/clock_repair.tcl)
 	$(call run,bank cts,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/cts.tcl > $(BANK)/logs/cts.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/cts.log; exit 1)

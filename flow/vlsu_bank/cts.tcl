@@ -4,6 +4,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/cts.tcl
+source flow/lib/clock_repair.tcl
 source flow/vlsu_bank/setup.tcl
 set_thread_count $threads
 
@@ -22,8 +23,21 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Tree nets kept to one side of the SRAM columns
+# The estimate on M5 does not show a net that crosses a column, whose wire
+# is routed over the SRAMs on M5 and M6 and around them. Groups of sinks up
+# to a leaf cluster's diameter from their driver stay where they are.
+set columns [macro_columns $sram]
+move_upper_registers $columns $clock_buffer $clock_cluster_diameter
+estimate_parasitics -placement
+set split_tolerance_ps 20
+split_clock_trees clk GCLK $columns $split_tolerance_ps $clock_cluster_diameter
+estimate_parasitics -placement
+
 # Early SRAM clocks
 hang_sram_clocks $detached clk $sram_clock_buffer $sram_clock_advance_ps $sram_clock_advance_fast_ps
+set sram_clock_stub_um 15
+repeat_sram_clock_taps $sram [lindex $sram_clock_pins 0] $sram_clock_buffer $sram_clock_stub_um
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
