@@ -37,3 +37,7 @@ top-a0-route-2,vlsu,clock tree (B: banks off the tree),-78.0,-201.6,1.2,,,9864,8
 top-a0-route-2,vlsu,global route (B; failed after 50 rounds),,,,610,,,,
 top-a0-route-2,vlsu,clock tree (C: chains reordered),-9.9,-19.5,1.5,,,9653,83.0,63184
 top-a0-route-2,vlsu,global route (C; overflow kept after 20 rounds; before repair),-206.9,-2197.3,-285.7,923,,9653,83.0,63184
+bank-a0-route-5,vlsu_bank,clock tree,8.1,0.0,5.2,,,6760,59.2,43233
+bank-a0-route-5,vlsu_bank,global route,34.0,0.0,9.2,0,,6855,59.8,44304
+bank-a0-route-5,vlsu_bank,detailed route (extracted),15.2,0.0,-0.9,0,0,6855,59.8,44304
+bank-a0-route-5,vlsu_bank,ECO by threshold swaps and final (extracted),15.2,0.0,-0.9,0,0,6855,59.8,44304

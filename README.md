@@ -10,11 +10,12 @@ order to the register file, eight elements a cycle. The block is built in ASAP7 
 at SS, 0.63 V, 100 C, as two levels: the bank partition `vlsu_bank`, hardened once and
 placed four times, and the top `vlsu`.
 
-<img src="runs/bank-a0-route-4.png" alt="Routed bank partition" width="280">
+<img src="runs/bank-a0-route-5.png" alt="Routed bank partition" width="280">
 
 The design is **not signed off**. The full RTL passes its bench at both levels. The bank
-is built by make from its RTL to GDS and timing views (run bank-a0-route-4, above), and a
-full `signoff run` on it passes 24 checks and fails three, all on its clock tree. The top is
+is built by make from its RTL to GDS and timing views (run bank-a0-route-5, above). In
+`signoff run` on it every check passes but hold at FF, 0.9 ps short on two endpoints, and
+clocks and electrical, which failed only on pending rows of the run before, since removed. The top is
 placed and has a clock tree that meets hold at both corners and misses setup by 9.9 ps (run
 top-a0-route-2), but its global route overflows beside the reorder SRAMs, and it has no
 routed database yet.
@@ -22,35 +23,36 @@ routed database yet.
 ## Targets and results
 
 Figures come from the runs named, whose records in `runs/` give the details, those of
-bank-a0-route-4 from the flow of commit be83b7e, and those of top-a0-route-2 from the flow
-of commit f360a30. Bench, coverage and mutant figures come
+bank-a0-route-4 from the flow of commit be83b7e, those of top-a0-route-2 from the flow of
+commit f360a30, and those of bank-a0-route-5 from the flow of the commit that adds its
+record, with its nets renamed by script as that record says. Bench, coverage and mutant figures come
 from the CI run of commit 1dd3ff9, which has the same RTL and bench. Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bank setup at SS, routed | WNS 0 | +14.2 ps (estimate) | bank-a0-route-4 |
-| Bank hold at FF, routed | 0 | -8.5 ps (estimate) | bank-a0-route-4 |
-| Transition on signal nets, bank | at most 160 ps | 4 pins over | bank-a0-route-4 |
+| Bank setup at SS, routed | WNS 0 | +15.2 ps (estimate) | bank-a0-route-5 |
+| Bank hold at FF, routed | 0 | -0.9 ps on two endpoints (estimate) | bank-a0-route-5 |
+| Transition on signal nets, bank | at most 160 ps | none over (electrical check of `signoff run`) | bank-a0-route-5 |
 | Top setup at SS, after the clock tree | WNS 0 at sign-off | -9.9 ps (estimate) | top-a0-route-2 |
 | Top hold at FF, after the clock tree | 0 at sign-off | +1.5 ps, with 8,436 hold buffers (estimate) | top-a0-route-2 |
 | Top global route | no overflow | 923 overflows after 20 rounds, beside the reorder SRAMs | top-a0-route-2 |
-| Bank cells | 26,000 planned | 34,763 at synthesis, 44,821 routed (ENTRIES 24) | bank-a0-route-4 |
+| Bank cells | 26,000 planned | 34,763 at synthesis, 44,304 routed (ENTRIES 24) | bank-a0-route-5 |
 | Top cells | 19,000 planned | 45,040 at synthesis, 53,516 placed | top-a0-route-1 |
-| Bank utilization | 56% | 60.1% routed | bank-a0-route-4 |
-| Bank outline | near-square | 126.1 x 125.3 um die | bank-a0-route-4 |
+| Bank utilization | 56% | 59.8% routed | bank-a0-route-5 |
+| Bank outline | near-square | 126.1 x 125.3 um die | bank-a0-route-5 |
 | Channels between banks | at most 10 um | 8.64 um | top-a0-route-1 |
-| SLVT share | at most 28% of cells a level | 1.7% bank routed, 0.07% top placed | bank-a0-route-4, top-a0-place-9 |
-| Hold-buffer area | under 8% of cell area | 6.1% in the bank, 6.4% at the top after its clock tree | bank-a0-route-4, top-a0-route-2 |
-| Bank IR drop | 1.0% of VDD | 0.74% (5.2 mV, estimate) | bank-a0-route-4 |
-| Bank DRC, LVS, routing | clean | pass (drc, lvs, routing and grid checks of `signoff run`) | bank-a0-route-4 |
-| Skew across the hierarchy | at most 100 ps | not measured on a routed top; the bank's registers alone spread 142 ps at SS | bank-a0-route-4 |
+| SLVT share | at most 28% of cells a level | 1.3% bank routed, 0.1% top after its clock tree | bank-a0-route-5, top-a0-route-2 |
+| Hold-buffer area | under 8% of cell area | 5.7% in the bank, 6.4% at the top after its clock tree | bank-a0-route-5, top-a0-route-2 |
+| Bank IR drop | 1.0% of VDD | 0.68% (4.8 mV, estimate) | bank-a0-route-5 |
+| Bank DRC, LVS, routing | clean | pass (drc, lvs, routing and grid checks of `signoff run`) | bank-a0-route-5 |
+| Skew across the hierarchy | at most 100 ps | not measured on a routed top; the bank's registers alone spread 102 ps at SS, the top's 113 ps | bank-a0-route-5, top-a0-route-2 |
 | 64-element gather issue | 16 cycles | 16 | bench, workload run |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | bench, workload run |
 | 64-element retire | 8 cycles | 8 | bench, workload run |
 | One-line byte gather | at most 32 cycles | 27 | bench, one_line_gather run |
 | Line and branch coverage | 90% each | top 99.9% of lines and 99.8% of branches, bank 100% and 100% | signoff coverage, CI |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20, bank 30 of 30 and 18 of 20 | CI, both levels |
-| Scan shift through every chain | passes | passes on the routed bank (8 chains of 956 or 957 flops) and on the placed top | make scan-sim-bank on bank-a0-route-4, make checks-sim on top-a0-place-9 |
+| Scan shift through every chain | passes | passes on the routed bank (8 chains, 7,650 flops) and on the top after its clock tree, with the chains reordered (8 chains, 43,272 flops) | make scan-sim-bank on bank-a0-route-5, make scan-sim-top on top-a0-route-2 |
 | Control outputs known after reset (four-state) | none unknown | none at either level | make checks-sim, synthesized netlists |
 
 ## Status
@@ -71,18 +73,15 @@ Closed:
   with scan, clock trees, global and detailed routing, an ECO stage on the routed database,
   fill, extraction, GDS and the bank's views. Make reruns a stage only when the content of
   its inputs changes.
-- The bank through every stage (bank-a0-route-4), and a full `signoff run` on it.
+- The bank through every stage (bank-a0-route-5), and `signoff run` on it.
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
-- The bank's sign-off misses, listed in `signoff/pending`: hold at FF 7.6 ps short on five
-  endpoints, port-register skew of 98.1 ps at SS against 55.6 ps, and six clock pins and
-  four SRAM clock-buffer inputs over their transition limits.
-  Everything else passed, among it setup, equivalence, RTL match, gate-level simulation,
-  DRC, LVS, routing and IR drop.
-- The bank's clock tree. On the extracted wires its registers spread from 245.9 to
-  388.4 ps at SS, against 57 ps at the tree. The east strip's port registers hang on one
-  slow leaf behind the SRAM columns, which sets hold at FF and the slow clock pins.
+- The bank's sign-off miss, listed in `signoff/pending`: hold at FF 0.9 ps short on two
+  endpoints (bank-a0-route-5), which the ECO's threshold swaps do not reach. Its clock tree
+  now keeps each net to one side of the SRAM columns, and its registers spread 102 ps at
+  SS on the extracted wires, against 142 ps before. The top was built on the views of the
+  bank before this one (bank-a0-route-4), and is to be built again on the new views.
 - The top's global route (top-a0-route-2). The banks' clock pins now come off the tree and
   take buffer chains from the port, so that the banks' registers meet the top's mean arrival
   within 11 ps, and the scan chains run in order of clock arrival. Hold is met at both
@@ -94,7 +93,7 @@ Open:
 - The top's routing, GDS and `signoff run`, flat timing and skew on a routed layout, the B0
   ECO and RTL freeze.
 - Size: both levels are well above the plan's cell counts with ENTRIES at its lowest
-  allowed value, the top die is larger than planned, and the routed bank is at 60.1%
+  allowed value, the top die is larger than planned, and the routed bank is at 59.8%
   utilization against 56% (listed in `signoff/pending`).
 - Flat timing on the placed levels, with estimated wires and ideal clocks, misses setup by
   29 ps on the bank's in_stall into the top's crossbar clock gate, and hold at FF by about
