@@ -89,11 +89,11 @@ geometry changed. The GDS and views come from the same geometry. The next
 make reruns the bank from its clock tree.
 
 The second run was stopped before rtl and mutants ended, which then ran
-alone (--only rtl,mutants). Its verdicts::
+alone (--only rtl,mutants) and passed. The verdicts of the two runs::
 
     PASS  placement, size, structure, design, lvs, parasitics, corners, grid, equiv,
           crossings, routing, macros, exceptions, constrained, sdc, power, bench,
-          coverage, gatesim, drc, ir
+          coverage, gatesim, drc, ir, rtl, mutants
     FAIL  electrical   13 of 14 items passed
             fail pending/*: nothing fails under the pending row vlsu_bank:electrical: remove the row
     FAIL  clocks       10 of 11 items passed
@@ -102,7 +102,10 @@ alone (--only rtl,mutants). Its verdicts::
             fail hold/func/FF: -0.000912 ns (at least 0), u_alloc.window_overlap[41]$_DFF_P_/QN to entry_mask[290]$_DFF_P_/SI; 2 of 16567 endpoints miss, by 0.001419 ns in all
 
 Electrical and clocks fail only on the pending rows of bank-a0-route-4,
-which are now removed. At TT the clock pins' transition is at most
+which are now removed. IR drop is 0.68% (4.76 mV). The rtl check's proof
+left 3 of 24,501 compare points to 20,000 random cycles, and mutants kept
+the two control survivors of bank_sdata and bank_cache that earlier runs
+left. At TT the clock pins' transition is at most
 50.6 ps, against 149.5 ps before.
 
 The project's level check passes outline, SLVT (1.30%) and hold buffers

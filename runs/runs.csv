@@ -41,3 +41,4 @@ bank-a0-route-5,vlsu_bank,clock tree,8.1,0.0,5.2,,,6760,59.2,43233
 bank-a0-route-5,vlsu_bank,global route,34.0,0.0,9.2,0,,6855,59.8,44304
 bank-a0-route-5,vlsu_bank,detailed route (extracted),15.2,0.0,-0.9,0,0,6855,59.8,44304
 bank-a0-route-5,vlsu_bank,ECO by threshold swaps and final (extracted),15.2,0.0,-0.9,0,0,6855,59.8,44304
+top-a0-route-2,vlsu,global route (C; after repair),-66.6,-203.5,-266.4,923,,9978,83.4,66786

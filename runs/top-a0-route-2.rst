@@ -122,11 +122,20 @@ wires took detours, and the latest register's clock moved from 593 to
     route_global_first: SS wns -206.9 tns -2197.3 ps, hold -251.5 ps; FF wns 161.8, hold -285.7 tns -8531.1 ps; ...
     route_global_first: clk at its registers (least, mean, greatest ps): SS 494.9 548.1 875.1, FF 291.6 330.9 653.3
 
+Repair on that global route added 1,651 buffers for transition and took
+hold buffers to 10,351 (7.57%), and left setup 66.6 ps and hold at FF
+266.4 ps short, both on registers behind the detoured clock wires::
+
+    route_global: SS wns -66.6 tns -203.5 ps, hold -223.9 ps; FF wns 179.1, hold -266.4 tns -1149.4 ps; SRAM input hold at FF 10.1 ps; 66786 cells, cell area 9978 um2, utilization 83.4%, SLVT 0.9%, 10351 hold buffers (7.57% of cell area)
+
+The global-route stage took 109 minutes at eight threads, most of it in
+repair.
+
 Open
 ----
 
-- Repair on the global route and the detailed route of attempt C had not
-  ended when this record was written. The top has no routed database yet.
+- The detailed route of attempt C had not ended when this record was
+  written. The top has no routed database yet.
 - The hold buffers at the sequencer's inputs, which crowd the strip beside
   the reorder SRAMs. Of the 709 registers behind those inputs, 257 (among
   them the 256 beat_data registers) receive the clock 20 to 27 ps after the

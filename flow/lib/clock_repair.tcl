@@ -205,25 +205,14 @@ proc buffer_depth {output} {
   return $depth
 }
 
-# Free tree nets whose sinks lie on more than one side of an SRAM column are
-# split by side. Each group of sinks across a column from the driver, whose
-# centre lies farther than reach_um from it, goes to a buffer on its own
-# side: one at the same depth of the tree whose output arrives within the
-# tolerance of the driver's at SS and lies nearer than the driver, else a
-# copy of the driver at the group's centre, fed from the driver's input. A
-# driver left without sinks on its own side moves to its one remaining
-# group instead of being copied, and one left without sinks is removed. A
-# single clock buffer across a column stays, since its wire is one run. A
-# driver whose sinks are all registers across a column moves to them. A copy
-# is made only where a clock buffer drives the driver's input: copies of a
-# gated tree's first buffer loaded the clock gate (ICGx1) with their wires,
-# and that gate's registers came 70 ps later than any other.
-# The tree builder hung leaf buffers on both sides of the two columns on
-# clknet_3_4_0_clk_regs, whose driver stands between them: 193 um of wire,
-# 50 ps of wire delay and 169 ps of transition at the east strip's leaf,
-# whose 30 port registers came 100 ps late. The clock gates of two entries'
-# mask registers stand between the columns and their registers west of
-# them, which saw up to 66 ps of clock transition at SS.
+# Each group of sinks across an SRAM column from its driver, and farther
+# than reach_um from it, goes to a buffer of the same depth on its own side
+# that arrives within the tolerance at SS, else to a copy of the driver fed
+# from the driver's input. Copies are made only below a clock buffer: copies
+# of a gated tree's first buffer loaded the clock gate with their wires, and
+# its registers came 70 ps late. On clknet_3_4_0_clk_regs, whose driver
+# stands between the columns, the east strip's leaf saw 169 ps of
+# transition, and its 30 port registers came 100 ps late.
 proc split_crossing_nets {root columns tolerance_ps reach_um} {
   set block [ord::get_db_block]
   set reach_limit [expr {$reach_um * [$block getDefUnits]}]

@@ -24,8 +24,8 @@ routed database yet.
 
 Figures come from the runs named, whose records in `runs/` give the details, those of
 bank-a0-route-4 from the flow of commit be83b7e, those of top-a0-route-2 from the flow of
-commit f360a30, and those of bank-a0-route-5 from the flow of the commit that adds its
-record, with its nets renamed by script as that record says. Bench, coverage and mutant figures come
+commit f360a30, and those of bank-a0-route-5 from the flow of commit 7f479f0, with its
+nets renamed by script as its record says. Bench, coverage and mutant figures come
 from the CI run of commit 1dd3ff9, which has the same RTL and bench. Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
@@ -88,8 +88,8 @@ Open:
   corners after the clock tree with 8,436 hold buffers (6.4%), and setup misses by 9.9 ps.
   The global route still overflows beside the reorder SRAMs, where the sequencer's inputs
   take four hold buffers each: 923 overflows remained after twenty rounds, and some clock
-  wires took detours there. The run's detailed route had not ended when its figures were
-  written.
+  wires took detours there, which left hold at FF 266.4 ps short after repair. The run's
+  detailed route had not ended when its figures were written.
 - The top's routing, GDS and `signoff run`, flat timing and skew on a routed layout, the B0
   ECO and RTL freeze.
 - Size: both levels are well above the plan's cell counts with ENTRIES at its lowest
