@@ -15,10 +15,10 @@ placed four times, and the top `vlsu`.
 The design is **not signed off**. The full RTL passes its bench at both levels. The bank
 is built by make from its RTL to GDS and timing views (run bank-a0-route-5, above). In
 `signoff run` on it every check passes but hold at FF, 0.9 ps short on two endpoints, and
-clocks and electrical, which failed only on pending rows of the run before, since removed. The top is
-placed and has a clock tree that meets hold at both corners and misses setup by 9.9 ps (run
-top-a0-route-2), but its global route overflows beside the reorder SRAMs, and it has no
-routed database yet.
+clocks and electrical, which failed only on pending rows of the run before, since removed.
+The top is placed and has a clock tree that meets hold at both corners and misses setup by
+9.9 ps (run top-a0-route-2), but its global route overflows beside the reorder SRAMs, and
+it has no routed database yet.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ from the CI run of commit 1dd3ff9, which has the same RTL and bench. Figures tha
 | Top hold at FF, after the clock tree | 0 at sign-off | +1.5 ps, with 8,436 hold buffers (estimate) | top-a0-route-2 |
 | Top global route | no overflow | 923 overflows after 20 rounds, beside the reorder SRAMs | top-a0-route-2 |
 | Bank cells | 26,000 planned | 34,763 at synthesis, 44,304 routed (ENTRIES 24) | bank-a0-route-5 |
-| Top cells | 19,000 planned | 45,040 at synthesis, 53,516 placed | top-a0-route-1 |
+| Top cells | 19,000 planned | 45,040 at synthesis, 53,516 placed, 63,184 after the clock tree | top-a0-route-1, top-a0-route-2 |
 | Bank utilization | 56% | 59.8% routed | bank-a0-route-5 |
 | Bank outline | near-square | 126.1 x 125.3 um die | bank-a0-route-5 |
 | Channels between banks | at most 10 um | 8.64 um | top-a0-route-1 |
