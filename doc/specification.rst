@@ -490,7 +490,7 @@ banks are 10 um wide and carry power straps only.
      - about 106 x 106 um
      - see the bank floorplan below
    * - top strip
-     - about 40 um wide, full height
+     - 48 um wide, full height
      - vlsu_seqif, vlsu_agen and vlsu_cmpl at mid height, vlsu_rob and its eight SRAMs
        around mid height, one crossbar stage beside each bank, vlsu_csr at the north end
    * - east margin
@@ -569,10 +569,20 @@ layers, which leaves too little for the logic's nets, the repeaters' pin access 
 the power straps. At 40 um they take 43%. The top's cells (19,000 cells, about 3,200 um2)
 and its eight SRAMs (1,873 um2) fill only about 28% of a 40 x 460 um strip.
 
-The reorder buffer's SRAMs stand at mid height in two columns of four, mirrored about a
-shared pin channel like the bank's pairs, so the band is 112 um tall. M7 over the banks is
-free of partition wiring and can carry the buses to the outer banks. The outer banks are
-about 180 um from the address generator and the reorder buffer, the inner ones about 60 um.
+The reorder buffer's SRAMs stand at mid height in one column of eight, 224 um tall, with
+their pins to the west. A band of 21.6 um between the column and the west core edge holds
+the port registers of the sequencer and register-file pins, and the band east of the
+column carries the buses to the banks. M7 over the banks is free of partition wiring and
+can carry the buses to the outer banks. The outer banks are about 180 um from the address
+generator and the reorder buffer, the inner ones about 60 um.
+
+The strip was first 40 um wide, with a 16.2 um west band. The top came out at 45,000
+cells at synthesis and 63,000 after its clock tree, against the 19,000 planned, and the
+sequencer's inputs took up to four hold buffers each at FF, because their least input
+delay is 0. The global route then overflowed in the west band beside the SRAM column
+(run top-a0-route-2). The strip is now 48 um wide and the west band 21.6 um, and hold
+repair may use the kit's delay cells (HB4xp67 gives about 40 ps at FF, twice a BUFx2),
+so that each input needs one or two of them.
 
 The top's pins are 1,223 on the west edge (sequencer 684, register file 537, clk and
 rst_n), 125 on the north edge (AXI4-Lite 106, axi_clk, axi_rst_n and scan 17) and 1,336 on

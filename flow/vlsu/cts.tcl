@@ -58,6 +58,7 @@ report_bank_clocks $bank clk
 
 # Setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # Legal placement

@@ -41,6 +41,7 @@ if {$step eq "global"} {
   legalize_congested
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $route_setup_margin_ps -verbose
+  unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
   legalize_congested
 

@@ -34,9 +34,9 @@ set feed_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # Floorplan
 set core_margin 2.16
-set strip_width 40.0
+set strip_width 48.0
 set east_margin 4.0
-set rob_band 16.2
+set rob_band 21.6
 set bank_channel 10.0
 set pin_layers {M4 M5}
 set halo 1.08
@@ -79,6 +79,11 @@ set sram_clock_advance_ps 55
 set sram_clock_advance_fast_ps 30
 set setup_margin_ps 10
 set hold_margin_ps 10
+
+# Hold repair may use the kit's delay cells, which the dont-use list bars by
+# their xp drive names. An HB4xp67 gives about twice a BUFx2's delay at FF
+# for 1.4 times its area.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing
 # Global-route capacity held back for pin access and vias on the lower
