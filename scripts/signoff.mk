@@ -33,7 +33,8 @@ own_checks_top = $(call run_check,env BLOCK=vlsu ODB=$(TOP_ODB) $(OPENROAD) -no_
 
 .PHONY: signoff own-checks-bank own-checks-top flat-views
 
-signoff:
+# The levels are rebuilt to GDS and views first
+signoff: bank-final bank-views top-final
 	@status=0; \
 	signoff run signoff/vlsu_bank.toml --out $(BUILD)/signoff/vlsu_bank -j $(THREADS) || status=1; \
 	signoff run signoff/vlsu.toml --out $(BUILD)/signoff/vlsu -j $(THREADS) || status=1; \
