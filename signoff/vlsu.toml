@@ -1,6 +1,10 @@
 include = "signoff/vlsu.limits.toml"
 design = "designs/vlsu.json"
 
+# axi_clk is clk divided by two outside the block and rises with it, so the two clocks are
+# timed together as one domain.
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/vlsu/synth/vlsu.v"
 odb = "build/vlsu/route/final.odb"
@@ -22,6 +26,39 @@ lib = { slow = "build/vlsu_bank/views/vlsu_bank_ss.lib", fast = "build/vlsu_bank
 what = "latch"
 names = ["scan_lockup_axi_clk"]
 reason = "lock-up latch between the axi_clk and clk segments of scan chain 7"
+
+# Each cache port's line address carries its bank's number in bits 7:6. The AXI4-Lite
+# responses are OKAY or SLVERR, whose bit 0 is 0. No register has a 1 in these read-data
+# bits: ID reads 0x564C5355, and the other registers are at most 16 bits wide.
+[[allow]]
+what = "constant_output"
+names = ["cache0_req_addr[6]", "cache0_req_addr[7]", "cache1_req_addr[6]",
+  "cache1_req_addr[7]", "cache2_req_addr[6]", "cache2_req_addr[7]", "cache3_req_addr[6]",
+  "cache3_req_addr[7]", "s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[16]",
+  "s_axi_rdata[17]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]",
+  "s_axi_rdata[24]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "fixed by the interface: bank number in the line address, OKAY or SLVERR responses, zero register bits"
+
+# Only CTRL.ENABLE and the three ERR_STATUS bits are written, so write data above bit 2 is
+# ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]",
+  "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]",
+  "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+  "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
+  "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]",
+  "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+  "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+  "s_axi_wdata[31]"]
+reason = "no register has a writable bit above bit 2"
+
+# Resets of both domains, each into its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, synchronized in u_core_reset and u_axi_reset"
 
 # The flow stitches the scan chains after synthesis, so the RTL and the synthesized netlist
 # leave scan_out low and scan_in unread.
