@@ -42,3 +42,9 @@ bank-a0-route-5,vlsu_bank,global route,34.0,0.0,9.2,0,,6855,59.8,44304
 bank-a0-route-5,vlsu_bank,detailed route (extracted),15.2,0.0,-0.9,0,0,6855,59.8,44304
 bank-a0-route-5,vlsu_bank,ECO by threshold swaps and final (extracted),15.2,0.0,-0.9,0,0,6855,59.8,44304
 top-a0-route-2,vlsu,global route (C; after repair),-66.6,-203.5,-266.4,923,,9978,83.4,66786
+bank-a0-route-6,vlsu_bank,global route,34.0,0.0,9.2,0,,6855,59.8,44304
+bank-a0-route-6,vlsu_bank,ECO by threshold swaps and final (extracted),15.2,0.0,-0.9,0,0,6855,59.8,44304
+top-a0-route-3,vlsu,place,25.5,0.0,-9.3,,,8669,78.0,52763
+top-a0-route-3,vlsu,clock tree,-1.4,-1.4,1.0,,,9569,78.9,60082
+top-a0-route-3,vlsu,global route (after repair),8.8,0.0,10.0,0,,9697,79.1,61371
+top-a0-route-3,vlsu,ECO by threshold swaps and final (extracted),3.2,0.0,-11.8,0,0,9697,79.1,61371

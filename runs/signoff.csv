@@ -1,17 +1,34 @@
 name,figure,value
+vlsu,bench_gather64_byte_line_cycles,27
+vlsu,bench_gather64_issue_cycles,16
+vlsu,bench_retire64_cycles,8
+vlsu,bench_verdict_latency_max,6
+vlsu,cell_area_um2,9696.75
+vlsu,core_area_um2,94943.1
+vlsu,die_area_um2,98016.8
+vlsu,excepted_endpoints,8
+vlsu,exceptions,10
+vlsu,hold_slack_ns,-0.011824
+vlsu,max_delays_ns,13.333
+vlsu,period_ns,1.111
+vlsu,power_mw,61.4274
+vlsu,setup_slack_ns,0.00163
+vlsu,synth_cells,44979
+vlsu,timed_endpoints,58152
+vlsu,wire_length_um,721236
 vlsu_bank,bench_gather64_byte_line_cycles,27
 vlsu_bank,bench_gather64_issue_cycles,16
 vlsu_bank,bench_retire64_cycles,8
 vlsu_bank,bench_verdict_latency_max,6
-vlsu_bank,cell_area_um2,6894.43
+vlsu_bank,cell_area_um2,6854.8
 vlsu_bank,core_area_um2,14735.8
 vlsu_bank,die_area_um2,15803.3
 vlsu_bank,excepted_endpoints,0
 vlsu_bank,exceptions,2
-vlsu_bank,hold_slack_ns,-0.007624
+vlsu_bank,hold_slack_ns,-0.000912
 vlsu_bank,period_ns,1.111
-vlsu_bank,power_mw,58.0711
-vlsu_bank,setup_slack_ns,0.014207
+vlsu_bank,power_mw,58.0056
+vlsu_bank,setup_slack_ns,0.015223
 vlsu_bank,synth_cells,34755
 vlsu_bank,timed_endpoints,33904
-vlsu_bank,wire_length_um,435464
+vlsu_bank,wire_length_um,431582

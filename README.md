@@ -10,49 +10,53 @@ order to the register file, eight elements a cycle. The block is built in ASAP7 
 at SS, 0.63 V, 100 C, as two levels: the bank partition `vlsu_bank`, hardened once and
 placed four times, and the top `vlsu`.
 
-<img src="runs/bank-a0-route-5.png" alt="Routed bank partition" width="280">
+<img src="runs/top-a0-route-3.png" alt="Routed top with its four banks" width="150">
 
-The design is **not signed off**. The full RTL passes its bench at both levels. The bank
-is built by make from its RTL to GDS and timing views (run bank-a0-route-5, above). In
-`signoff run` on it every check passes but hold at FF, 0.9 ps short on two endpoints, and
-clocks and electrical, which failed only on pending rows of the run before, since removed.
-The top is placed and has a clock tree that meets hold at both corners and misses setup by
-9.9 ps (run top-a0-route-2), but its global route overflows beside the reorder SRAMs, and
-it has no routed database yet.
+The design is **not signed off**. The full RTL passes its bench at both levels. Both levels
+are built by make from their RTL to a routed database and GDS: the bank in run
+bank-a0-route-6 and the top, with four copies of the bank, in run top-a0-route-3 (above).
+`signoff run` has run in full on both. The bank's run is OPEN on one miss, hold at FF 0.9 ps
+short on two endpoints. The top's run fails hold at FF (11.8 ps short on the return path
+from bank 1), transition on six pins, clock-pin transition and port skew, IR drop at the
+reorder SRAMs, the two netlist comparisons and the check that the bank's own run passed.
+Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, whose records in `runs/` give the details, those of
-bank-a0-route-4 from the flow of commit be83b7e, those of top-a0-route-2 from the flow of
-commit f360a30, and those of bank-a0-route-5 from the flow of commit 7f479f0, with its
-nets renamed by script as its record says. Bench, coverage and mutant figures come
-from the CI run of commit 1dd3ff9, which has the same RTL and bench. Figures that rest on the typical-only SRAM model are estimates.
+Figures come from the runs named, whose records in `runs/` give the details: bank-a0-route-6
+from the flow of commit 64a9447 and top-a0-route-3 from the flow of commit b00fe95, both
+built by make, the top on bank-a0-route-5's timing views, which differ from bank-a0-route-6's
+by up to 0.3 ps. Bench, coverage and mutant figures come from the CI run of commit 1dd3ff9,
+which has the same RTL and bench. Figures that rest on the typical-only SRAM model are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bank setup at SS, routed | WNS 0 | +15.2 ps (estimate) | bank-a0-route-5 |
-| Bank hold at FF, routed | 0 | -0.9 ps on two endpoints (estimate) | bank-a0-route-5 |
-| Transition on signal nets, bank | at most 160 ps | none over (electrical check of `signoff run`) | bank-a0-route-5 |
-| Top setup at SS, after the clock tree | WNS 0 at sign-off | -9.9 ps (estimate) | top-a0-route-2 |
-| Top hold at FF, after the clock tree | 0 at sign-off | +1.5 ps, with 8,436 hold buffers (estimate) | top-a0-route-2 |
-| Top global route | no overflow | 923 overflows after 20 rounds, beside the reorder SRAMs | top-a0-route-2 |
-| Bank cells | 26,000 planned | 34,763 at synthesis, 44,304 routed (ENTRIES 24) | bank-a0-route-5 |
-| Top cells | 19,000 planned | 45,040 at synthesis, 53,516 placed, 63,184 after the clock tree | top-a0-route-1, top-a0-route-2 |
-| Bank utilization | 56% | 59.8% routed | bank-a0-route-5 |
-| Bank outline | near-square | 126.1 x 125.3 um die | bank-a0-route-5 |
-| Channels between banks | at most 10 um | 8.64 um | top-a0-route-1 |
-| SLVT share | at most 28% of cells a level | 1.3% bank routed, 0.1% top after its clock tree | bank-a0-route-5, top-a0-route-2 |
-| Hold-buffer area | under 8% of cell area | 5.7% in the bank, 6.4% at the top after its clock tree | bank-a0-route-5, top-a0-route-2 |
-| Bank IR drop | 1.0% of VDD | 0.68% (4.8 mV, estimate) | bank-a0-route-5 |
-| Bank DRC, LVS, routing | clean | pass (drc, lvs, routing and grid checks of `signoff run`) | bank-a0-route-5 |
-| Skew across the hierarchy | at most 100 ps | not measured on a routed top; the bank's registers alone spread 102 ps at SS, the top's 113 ps | bank-a0-route-5, top-a0-route-2 |
+| Bank setup at SS, routed | WNS 0 | +15.2 ps (estimate) | bank-a0-route-6 |
+| Bank hold at FF, routed | 0 | -0.9 ps on two endpoints (estimate) | bank-a0-route-6 |
+| Top setup at SS, routed | WNS 0 | +3.2 ps (estimate) | top-a0-route-3 |
+| Top hold at FF, routed | 0 | -11.8 ps on 127 endpoints (estimate) | top-a0-route-3 |
+| Flat timing across the hierarchy, func | setup and hold 0 | setup +16.1 ps at SS, hold -11.2 ps at FF | top-a0-route-3 on bank-a0-route-6 |
+| Transition on signal nets | at most 160 ps | bank: none over; top: 181 ps at SS on six pins | `signoff run` of both |
+| Skew across the hierarchy | at most 100 ps | 134.0 ps at SS, 107.0 ps at FF | top-a0-route-3 on bank-a0-route-6 |
+| Top global route | no overflow | 0 after three rounds | top-a0-route-3 |
+| Bank cells | 26,000 planned | 34,763 at synthesis, 44,304 routed (ENTRIES 24) | bank-a0-route-6 |
+| Top cells | 19,000 planned | 44,991 at synthesis, 61,371 routed | top-a0-route-3 |
+| Bank utilization | 56% | 59.8% routed | bank-a0-route-6 |
+| Bank outline | near-square | 126.1 x 125.3 um die | bank-a0-route-6 |
+| Top outline | 150 x 460 um planned | 184.5 x 531.4 um die | top-a0-route-3 |
+| Channels between banks | at most 10 um | 8.64 um | top-a0-route-3 |
+| SLVT share | at most 28% of cells a level | 1.3% bank, 0.6% top | bank-a0-route-6, top-a0-route-3 |
+| Hold-buffer area | under 8% of cell area | 5.7% bank, 7.0% top | bank-a0-route-6, top-a0-route-3 |
+| IR drop | 3% in all, 1% bank and 2% top | bank 0.68%; top 3.15% on VDD and 3.01% on VSS (estimates) | `signoff run` of both |
+| DRC, LVS, routing | clean | pass at both levels (the top's DRC on 206 of its 1,026 windows, as the command draws them) | `signoff run` of both |
 | 64-element gather issue | 16 cycles | 16 | bench, workload run |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | bench, workload run |
 | 64-element retire | 8 cycles | 8 | bench, workload run |
 | One-line byte gather | at most 32 cycles | 27 | bench, one_line_gather run |
 | Line and branch coverage | 90% each | top 99.9% of lines and 99.8% of branches, bank 100% and 100% | signoff coverage, CI |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 29 of 30 and 20 of 20, bank 30 of 30 and 18 of 20 | CI, both levels |
-| Scan shift through every chain | passes | passes on the routed bank (8 chains, 7,650 flops) and on the top after its clock tree, with the chains reordered (8 chains, 43,272 flops) | make scan-sim-bank on bank-a0-route-5, make scan-sim-top on top-a0-route-2 |
+| Scan shift through every chain | passes | passes on the routed bank (8 chains, 7,650 flops) and the routed top with the routed bank (8 chains, 43,272 flops) | make scan-sim-bank, make scan-sim-top |
 | Control outputs known after reset (four-state) | none unknown | none at either level | make checks-sim, synthesized netlists |
 
 ## Status
@@ -69,38 +73,33 @@ Closed:
   on target. Coverage and mutants are in CI.
 - Constraints by mode (func, scan) for both levels, and the floorplan and scan check, which
   CI runs on the bank.
-- The whole flow in make for both levels: synthesis, floorplan and power grid, placement
-  with scan, clock trees, global and detailed routing, an ECO stage on the routed database,
-  fill, extraction, GDS and the bank's views. Make reruns a stage only when the content of
-  its inputs changes.
-- The bank through every stage (bank-a0-route-5), and `signoff run` on it.
-- The project's own checks, each seen to fail on a bad input.
+- The whole flow in make for both levels, from synthesis to GDS and the bank's views. Make
+  reruns a stage only when the content of its inputs changes.
+- Both levels through every stage (bank-a0-route-6, top-a0-route-3), and a whole
+  `signoff run` on each.
+- The project's own checks, each seen to fail on a bad input, run on the routed levels.
 
 Open:
-- The bank's sign-off miss, listed in `signoff/pending`: hold at FF 0.9 ps short on two
-  endpoints (bank-a0-route-5), which the ECO's threshold swaps do not reach. Its clock tree
-  now keeps each net to one side of the SRAM columns, and its registers spread 102 ps at
-  SS on the extracted wires, against 142 ps before. The top was built on the views of the
-  bank before this one (bank-a0-route-4), and is to be built again on the new views.
-- The top's global route (top-a0-route-2). The banks' clock pins now come off the tree and
-  take buffer chains from the port, so that the banks' registers meet the top's mean arrival
-  within 11 ps, and the scan chains run in order of clock arrival. Hold is met at both
-  corners after the clock tree with 8,436 hold buffers (6.4%), and setup misses by 9.9 ps.
-  The global route still overflows beside the reorder SRAMs, where the sequencer's inputs
-  take four hold buffers each: 923 overflows remained after twenty rounds, and some clock
-  wires took detours there, which left hold at FF 266.4 ps short after repair. The run's
-  detailed route had not ended when its figures were written.
-- The top's routing, GDS and `signoff run`, flat timing and skew on a routed layout, the B0
-  ECO and RTL freeze.
+- Hold at FF. The bank is 0.9 ps short on two endpoints, which the ECO's threshold swaps
+  do not reach. The top is 11.8 ps short on the return path from bank 1 into the reorder
+  buffer, where its registers receive the clock 10 to 18 ps later on the extracted wires
+  than on the global route's.
+- Clock skew across the hierarchy, 134 ps at SS: the top's own registers spread 131 ps, and
+  each bank's 102 ps.
+- The top's `signoff run`: six pins over the transition limit, IR drop of 3.15% at the
+  reorder SRAMs against the top's 2%, the clocks, and the netlist comparisons. The scan chains, stitched
+  after synthesis, rewire the banks' scan inputs, which equiv and rtl compare as macro
+  inputs, and [[inserted]] takes only ports. Synthesis names some of u_agen's flops after
+  the top-level nets that they drive (disp_valid, disp_itag), so rtl finds no partner for
+  110 registers, and 36 that they feed differ. Clock pins of the top see up to 119.6 ps
+  of transition at TT against 60 ps, and 72 port registers sit more than 55.6 ps from the
+  mean arrival.
+- The ECO stage of bank-a0-route-6 and top-a0-route-3 timed the nets that share a name with
+  their clock buffer without their wires, since the final step renamed them only later.
 - Size: both levels are well above the plan's cell counts with ENTRIES at its lowest
   allowed value, the top die is larger than planned, and the routed bank is at 59.8%
   utilization against 56% (listed in `signoff/pending`).
-- Flat timing on the placed levels, with estimated wires and ideal clocks, misses setup by
-  29 ps on the bank's in_stall into the top's crossbar clock gate, and hold at FF by about
-  9 ps at the bank's SRAM inputs.
-- The ECO stage changes a routed database only by threshold swaps, since a repair followed
-  by a full detailed route gave worse setup than before (bank-a0-eco-1). Misses that need
-  new cells go back to the stages before routing.
+- The B0 ECO and RTL freeze.
 - Mutant survivors: the top's draw leaves a line-store return hit of bank_sdata (extra SRAM
   reads that no output uses), and the bank's draw leaves bank_sdata's cache_first and
   bank_cache's read select, which cost only return rate, for which the specification gives
