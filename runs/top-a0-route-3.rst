@@ -87,14 +87,26 @@ in the reader's warnings, such as block_clock_1 and gate_delay_0)::
 Its 18 threshold swaps, all on drivers of slow transitions, were chosen on
 those figures.
 
-A trial ECO step mended hold with delay cells on the routed database
-(repair_timing -hold on the extracted wires with the nets renamed first,
-then legalization of the 328 new and resized cells with the others locked,
-an incremental global route and a detailed route). Before it the renamed
-database read -15.4 ps of hold at FF, and the repair found 525 endpoints
-and inserted 313 cells. Its detailed route then reported 985,428 violations
-at 40% of its first pass, and was stopped. The cause is not known. The
-trial is not part of the flow.
+A trial ECO step mended hold with delay cells on the routed database:
+repair_timing -hold on the extracted wires with the nets renamed first,
+legalization of the new and resized cells with the others locked, an
+incremental global route and a detailed route of their nets. The trial is
+not part of the flow. Three findings came from it:
+
+- With the parasitics extracted in the same session, the detailed route
+  reported 985,428 violations at 40% of its first pass. Extraction drops the
+  router's patches. Read from the SPEF of the session before, the route
+  converged.
+- The router then stopped on a flop's pin beside a new cell
+  (``[ERROR DRT-1231] Pin u_agen.p2_item_q\[74\]$_DFF_P_/D does not have
+  access point``). With the signal nets of every cell within a micron of a
+  new one routed again as well (3,113 nets), it ended with no violation.
+- Hold repair found 525 endpoints at FF and inserted 313 HB4xp67 cells. The
+  final extraction then gave hold at FF +4.1 ps, with hold cells at 7.30% of
+  the cell area, but setup at SS -47.9 ps on seq_ready. A delay cell right
+  behind the port seq_tag[0] takes 126.4 ps at SS on that path, where the
+  repair had estimated the miss at -10.4 ps. The next try must keep a setup
+  margin in hold repair, or hold the ports' first nets out of it.
 
 The stages took 12 minutes for global placement, 24 for the clock tree, 13
 for the global route and 47 for the detailed route, at eight threads.
@@ -148,7 +160,7 @@ Open
   SRAM write-address registers.
 - The ECO stage's timing on nets that share their buffer's name: rename
   them ahead of its extraction.
-- An ECO step with delay cells whose detailed route converges.
+- An ECO step with delay cells that keeps setup (the trial above).
 - The top's registers spread from 492 to 623 ps at SS, against the skew
   limit of 100 ps across the hierarchy.
 - The run was built on bank-a0-route-5's timing views, which differ from

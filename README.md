@@ -78,12 +78,14 @@ Closed:
 - Both levels through every stage (bank-a0-route-6, top-a0-route-3), and a whole
   `signoff run` on each.
 - The project's own checks, each seen to fail on a bad input, run on the routed levels.
+- RTL freeze (below).
 
 Open:
 - Hold at FF. The bank is 0.9 ps short on two endpoints, which the ECO's threshold swaps
   do not reach. The top is 11.8 ps short on the return path from bank 1 into the reorder
   buffer, where its registers receive the clock 10 to 18 ps later on the extracted wires
-  than on the global route's.
+  than on the global route's. A trial ECO with delay cells on the routed top met hold but
+  put one on an input port's path and missed setup by 47.9 ps (record of top-a0-route-3).
 - Clock skew across the hierarchy, 134 ps at SS: the top's own registers spread 131 ps, and
   each bank's 102 ps.
 - The top's `signoff run`: six pins over the transition limit, IR drop of 3.15% at the
@@ -94,16 +96,24 @@ Open:
   110 registers, and 36 that they feed differ. Clock pins of the top see up to 119.6 ps
   of transition at TT against 60 ps, and 72 port registers sit more than 55.6 ps from the
   mean arrival.
-- The ECO stage of bank-a0-route-6 and top-a0-route-3 timed the nets that share a name with
-  their clock buffer without their wires, since the final step renamed them only later.
+- The top's ECO stage in top-a0-route-3 timed the clock nets that share a name with their
+  buffer without their wires, since the final step renamed them only later.
 - Size: both levels are well above the plan's cell counts with ENTRIES at its lowest
   allowed value, the top die is larger than planned, and the routed bank is at 59.8%
   utilization against 56% (listed in `signoff/pending`).
-- The B0 ECO and RTL freeze.
+- The B0 ECO, and the bank's outline at 56% utilization (above).
 - Mutant survivors: the top's draw leaves a line-store return hit of bank_sdata (extra SRAM
   reads that no output uses), and the bank's draw leaves bank_sdata's cache_first and
   bank_cache's read select, which cost only return rate, for which the specification gives
   no figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 812b250, after the first full pass through both levels, which
+called for no RTL change. The routed bank (bank-a0-route-6) has 6,855 um2 of standard cells,
+89 um2 of taps and 1,873 um2 of SRAMs. At 56% utilization these need a core of 15,744 um2,
+a square of about 125.5 um, against the 121.8 x 121.0 um core of the current floorplan.
+From here on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Build and test
 
@@ -121,7 +131,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the same stages for the top, whose GDS takes in the bank's |
 | `make checks-sim` | the scan-shift simulation of every chain and the four-state simulation, at both levels |
 | `make own-checks-bank`, `make own-checks-top` | utilization, outline, channels, SLVT share and hold-buffer area, and at the top flat timing and skew across the hierarchy |
-| `make signoff` | `signoff run` on both levels, then the own checks |
+| `make signoff` | both levels built to GDS and views, `signoff run` on each, then the own checks |
 | `make checks-cases`, `make own-checks-cases` | the bad inputs on which each own check must fail |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
