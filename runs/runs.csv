@@ -48,3 +48,4 @@ top-a0-route-3,vlsu,place,25.5,0.0,-9.3,,,8669,78.0,52763
 top-a0-route-3,vlsu,clock tree,-1.4,-1.4,1.0,,,9569,78.9,60082
 top-a0-route-3,vlsu,global route (after repair),8.8,0.0,10.0,0,,9697,79.1,61371
 top-a0-route-3,vlsu,ECO by threshold swaps and final (extracted),3.2,0.0,-11.8,0,0,9697,79.1,61371
+top-a0-route-3,vlsu,trial ECO with delay cells (extracted; not in the flow),-47.9,-47.9,4.1,0,0,9730,79.1,61699
