@@ -81,8 +81,10 @@ runs are named by their plusargs.
        990 tracks on M3 and M5 for about 900 bus wires past the reorder buffer.
      - high
      - The strip is 40 um wide and uses M3, M5 and M7 (about 2,100 tracks), and the block is
-       about 150 x 460 um.
-     - top global route with no overflow and its congestion map, to be run
+       about 150 x 460 um. It was later widened to 48 um for the top's cells, and the block
+       is 184.5 x 531.4 um.
+     - top-a0-route-3: global route with no overflow after three rounds (congestion map in
+       its record), and a detailed route with no violation
    * - DR-8
      - Each of the 1,136 SRAM inputs of a level needs 50 ps of hold at FF. Three BUFx2 on
        each take about 250 um2, 7.7% of the top's cell area and about 7.9% of a bank's
@@ -92,7 +94,8 @@ runs are named by their plusargs.
        about 50 ps at SS. The tap is picked for at least 30 ps at FF.
      - bank-a0-route-1: after the bank's clock tree the SRAM inputs have 7.3 ps of hold
        at FF before any repair, and 10.6 ps after global route with 5.5% of the cell area
-       in hold buffers. The top's run is still to be made.
+       in hold buffers. top-a0-route-3: the top's SRAM inputs have 9.4 ps of hold at FF
+       after its clock tree and repair, and 9.5 ps after routing and extraction.
    * - DR-9
      - 64 one-byte elements at unit stride lie in one line and one bank, which takes two a
        cycle, so they need 32 cycles.

@@ -39,6 +39,10 @@ route converged with no overflow after three rounds::
     Total          5906912       1241447           21.02%             0 /  0 /  0
     route_global: SS wns 8.8 tns 0.0 ps, hold 16.8 ps; FF wns 300.7, hold 10.0 tns 0.0 ps; SRAM input hold at FF 12.7 ps; 61371 cells, cell area 9697 um2, utilization 79.1%, SLVT 0.6%, 6638 hold buffers (6.98% of cell area)
 
+The congestion map of the global route (top-a0-route-3-congestion.png)
+shows the highest use in the bands beside the SRAM column, where the banks
+themselves read as blocked.
+
 The banks' registers were brought to the top's mean arrival as in
 top-a0-route-2, here with the re-extracted insertion delay of bank-a0-route-5
 (254.8 ps at SS, 158.3 ps at FF). The scan chains were reordered by clock
