@@ -34,7 +34,7 @@ estimates.
 |---|---|---|---|
 | Bank setup at SS, routed | WNS 0 | +15.2 ps (estimate) | bank-a0-route-6 |
 | Bank hold at FF, routed | 0 | -0.9 ps on two endpoints (estimate) | bank-a0-route-6 |
-| Top setup at SS, routed | WNS 0 | +3.2 ps (estimate) | top-a0-route-3 |
+| Top setup at SS, routed | WNS 0 | +1.6 ps in `signoff run`, +3.2 ps in the flow's report (estimates) | top-a0-route-3 |
 | Top hold at FF, routed | 0 | -11.8 ps on 127 endpoints (estimate) | top-a0-route-3 |
 | Flat timing across the hierarchy, func | setup and hold 0 | setup +16.1 ps at SS, hold -11.2 ps at FF | top-a0-route-3 on bank-a0-route-6 |
 | Transition on signal nets | at most 160 ps | bank: none over; top: 181 ps at SS on six pins | `signoff run` of both |
