@@ -76,3 +76,9 @@ max = 6
 [[goal]]
 figure = "bench_retire64_cycles"
 max = 8
+
+# Outline at RTL freeze: four banks of about 130 x 130 um in one column with 10 um channels
+# at most, and the top's strip beside them, about 189 x 549 um.
+[[goal]]
+figure = "die_area_um2"
+max = 106000

@@ -29,3 +29,10 @@ top_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at RTL freeze: 6,855 um2 of standard cells, 89 um2 of taps and 1,873 um2 of SRAM
+# at 56% utilization need a core of about 15,740 um2, a die of about 16,900 um2 with its
+# margins and grid. The ceiling keeps the partition to that outline.
+[[goal]]
+figure = "die_area_um2"
+max = 17200
