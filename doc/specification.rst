@@ -477,7 +477,7 @@ are on the west edge, the top's logic lies in a strip along it, and the four ban
 one column along the east edge, bank 0 at the north, each facing its vector cache bank
 across the east edge. All four banks are placed in the same orientation (R0), so each
 bank has its crossbar side to the west and its cache side to the east. The channels between
-banks are 10 um wide and carry power straps only.
+banks are at most 10 um wide and carry power straps only.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +487,8 @@ banks are 10 um wide and carry power straps only.
      - Size
      - Holds
    * - vlsu_bank (x 4)
-     - about 106 x 106 um
-     - see the bank floorplan below
+     - 130.032 x 129.600 um
+     - see Bank outline below
    * - top strip
      - 48 um wide, full height
      - vlsu_seqif, vlsu_agen and vlsu_cmpl at mid height, vlsu_rob and its eight SRAMs
@@ -497,11 +497,22 @@ banks are 10 um wide and carry power straps only.
      - about 4 um wide
      - the top's buffers for the cache ports
    * - channels
-     - 10 um, three
+     - 8.64 um, three
      - power straps
    * - block
-     - about 150 x 460 um
-     - 40 + 106 + 4 um wide, 4 x 106 + 3 x 10 um tall with about 3 um at each end
+     - 188.352 x 548.640 um
+     - strip, bank and east margin across, four banks and three channels down, with
+       2.16 um core margins
+
+The block was first estimated at about 150 x 460 um, with banks of 106 x 106 um and a strip
+of 40 um. It is now derived from the bank's outline at RTL freeze. The banks stand on a
+vertical pitch of 138.24 um, the largest multiple of the 2.16 um row and M4 track grid
+that leaves a channel of at most 10 um, so each channel is 8.64 um and the core is
+3 x 138.24 + 129.6 = 544.32 um tall. Across, the 2.16 um margin and the 48 um strip,
+rounded up to the 1.728 um grid of sites and tracks, put the banks' west edge at 51.84 um.
+The bank and the 4 um east margin, rounded up to eight sites, bring the core's east edge to
+186.192 um. With the margins the die is 188.352 x 548.640 um, or 103,337 um2, within the
+goal of 106,000 um2.
 
 A 2 x 2 arrangement of banks cannot serve. The two western banks would need their cache
 ports (334 wires each at the top, 668 together) carried east through the one horizontal
@@ -513,27 +524,57 @@ Bank outline
 ~~~~~~~~~~~~
 
 The bank is sized from its cell area at 56% utilization, counting standard cells, taps and
-macros over the core area. At 26,000 cells we estimate 4,400 um2 of standard cells after
-scan insertion and repair, and the eight SRAMs add 8 x 234 = 1,873 um2. The core then needs
-(4,400 + 1,873) / 0.56 = 11,200 um2, which is a square of 105.8 um, so we plan 106 x 106 um.
-Trial synthesis gave about 30,200 cells at 24 entries, 35,500 at 32 and 46,300 at 48,
-without scan or buffering, so ENTRIES is set to 24, the value nearest 26,000 cells within
-the allowed 24 to 48. The bank is still above the plan's size (34,561 cells at synthesis in
-run bank-a0-place-9), and the outline is fixed at RTL freeze from the measured area.
+macros over the core area. The plan started from 26,000 cells, which we estimated at
+4,400 um2 of standard cells after scan insertion and repair. With the eight SRAMs
+(8 x 234 = 1,873 um2) the core needed (4,400 + 1,873) / 0.56 = 11,200 um2, a square of
+105.8 um, so the first outline was 106 x 106 um. Trial synthesis gave about 30,200 cells at
+24 entries, 35,500 at 32 and 46,300 at 48, without scan or buffering, so ENTRIES is set to
+24, the value nearest 26,000 cells within the allowed 24 to 48.
+
+The bank came out larger than planned (see Cells, utilization and threshold voltages), so
+at RTL freeze the outline is taken from the routed bank of run bank-a0-route-6. Synthesis
+gives 4,943 um2 of standard cells once the floorplan has removed the mapping's buffers, and
+scan adds 558 um2. The clock tree, the hold buffers and timing repair bring the routed bank
+to 44,304 cells and 6,855 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - standard cells, routed
+     - 6,855 um2
+   * - taps
+     - 89.2 um2
+   * - SRAMs, 8 x 8.36 x 28 um
+     - 1,872.6 um2
+   * - total
+     - 8,816.8 um2
+   * - core at 56%
+     - 15,744 um2
+
+A square of 15,744 um2 has sides of 125.48 um. The core's height is rounded to the 2.16 um
+grid of rows and M4 tracks, so that the top can place the bank on that grid, which gives
+58 x 2.16 = 125.28 um. The width follows from the area and is rounded up to a multiple of
+0.432 um (eight sites), which gives 125.712 um. The core is therefore 125.712 x 125.280 um,
+near-square at 56.0%, and it is taller than a column of four SRAMs (112.1 um). With margins of 2.16 um
+the die is 130.032 x 129.600 um, or 16,852 um2, within the goal of 17,200 um2.
 
 Inside the bank, the crossbar, verdict, sent and return pins, with clk, rst_n and scan_en,
-are on the west edge, and the cache port is on the east edge. scan_in is on the north edge
-and scan_out on the south edge, so the chains pass from bank to bank across the channels.
-bank_in and bank_alloc sit near the west pins, bank_cache between the SRAMs and the east
-edge. The pin counts are 450 on the west edge and 332 on the east edge, against about
-2,200 M4 tracks on a 106 um edge.
+are on the west edge, and the cache port is on the east edge. Each of the eight scan chains
+runs out and back along its band of rows from a pair of pins on the west edge, so that the
+top chains the banks through its strip. bank_in and bank_alloc sit near the west pins,
+bank_cache between the SRAMs and the east edge. The pin counts are 466 on the west edge
+(16 of them scan) and 332 on the east edge, against about 2,600 M4 tracks along the
+125.28 um of core edge.
 
-The eight line-store SRAMs stand in the east half in two rows of two mirrored pairs. SRAMs
-2k and 2k + 1 face each other across a pin channel of about 8 um (the western one mirrored),
-because a response beat k and a write beat k use that pair. A pair with its channel
-is 24.7 um wide, and two pairs fit in the 53 um east half. The channel width is to be
-confirmed by the floorplan, which must fit the flops that drive both SRAMs' inputs and
-capture their read data.
+The eight line-store SRAMs stand in two columns of four in the east half, at mid height.
+The western column is mirrored, so the pins of both columns face each other across a
+channel of 16.2 um, which holds the flops that drive the SRAMs' inputs and capture their
+read data. Each row holds SRAMs 2k and 2k + 1, because a response beat k and a write beat k
+use that pair, with beat 0 at the north. A strip of 15.12 um is left between the SRAMs and
+the east edge for bank_cache.
 
 Top strip
 ~~~~~~~~~
@@ -663,22 +704,175 @@ which helps the read paths, whose 240 ps read time is an estimate.
 Cells, utilization and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's placed cells are 4 x 26,000 + 19,000 = 123,000 plus the 40 SRAMs, and the
-locked ceilings are twice each figure. Each partition is placed at 56% utilization. SLVT
-cells may be at most 28% of the cells at each level, and A0 aims at 20%, which leaves
-8% (about 2,000 cells in a bank) of headroom for B0.
+The plan started from 26,000 cells a bank and 19,000 at the top, which is
+4 x 26,000 + 19,000 = 123,000 placed cells plus the 40 SRAMs. With ENTRIES at 24, the lowest
+value allowed, synthesis gives 34,763 cells a bank (run bank-a0-route-4) and 44,991 at the
+top (run top-a0-route-3). Both counts include the level's eight SRAMs, and the top's also
+the four bank instances. The planned size is corrected to these figures, about 184,000
+cells for the block, and nothing was padded or cut to reach them. After scan, the clock
+trees, the hold buffers and timing repair, the routed bank has 44,304 cells (run
+bank-a0-route-6) and the routed top 61,371 (run top-a0-route-3), or 238,587 for the block.
+The locked cell settings stay at twice the first estimates (52,000 a bank and 38,000 at the
+top), and sign-off accepts up to 1.5 times them at synthesis, so both levels are within
+their limits.
+
+The tables show where the cells go. The figures come from a synthesis that keeps the
+hierarchy and otherwise runs as the flow's, with the same libraries, flop mapping and ABC
+delay target. Unit counts include everything below the unit, its clock gates and SRAMs too.
+
+.. list-table:: Bank (vlsu_bank), by unit
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Unit
+     - Cells
+     - Flops
+     - Mainly
+   * - u_in (bank_in)
+     - 11,704
+     - 1,686
+     - the hold buffer of ten 129-bit elements, and the line-tag match and byte-overlap
+       vectors of the next two elements against all 24 entries
+   * - u_entries (bank_entries)
+     - 10,207
+     - 2,872
+     - 24 entries of 119 bits (line tag, byte mask, element count, tag, kind, state and
+       error flag) and their update from both slots
+   * - u_ret (bank_ret)
+     - 5,386
+     - 1,795
+     - 64 element records of 23 bits, and the extraction of two elements a cycle
+   * - u_cache (bank_cache)
+     - 3,794
+     - 586
+     - the 128-bit request and response registers at the pins, and the choice of a closed
+       entry among 24
+   * - u_sdata (bank_sdata)
+     - 2,763
+     - 689
+     - the eight SRAMs and the 688 flops that drive their ports
+   * - u_alloc (bank_alloc)
+     - 1,325
+     - 20
+     - the compare-and-allocate decision, which starts from registered vectors
+   * - vlsu_bank itself
+     - 46
+     - 5
+     - the reset pin register, bank_ready and the assertions' enable counter
+   * - total
+     - 35,225
+     - 7,653
+     -
+
+.. list-table:: Top (vlsu), by unit, without the banks
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Unit
+     - Cells
+     - Flops
+     - Mainly
+   * - u_rob (vlsu_rob)
+     - 21,601
+     - 5,358
+     - the four return FIFOs (2,460 flops), the two-bit states of 512 slots (1,024), the
+       retire and skid registers of eight 64-bit lanes (1,024), the SRAM input flops (575)
+       and the eight SRAMs
+   * - u_agen (vlsu_agen)
+     - 16,682
+     - 5,274
+     - the four issue queues (3,964 flops), and the two address stages with their adders
+   * - u_seqif (vlsu_seqif)
+     - 2,465
+     - 713
+     - the beat register, with four 64-bit indices and four store elements
+   * - u_cmpl (vlsu_cmpl)
+     - 2,394
+     - 315
+     - the counts of eight tags and the verdict input registers of four banks
+   * - u_xbar0 to u_xbar3 (vlsu_xbar), each
+     - 501
+     - 233
+     - two element slots for its bank
+   * - u_csr (vlsu_csr)
+     - 392
+     - 79
+     - the configuration and status registers
+   * - u_core_reset, u_axi_reset (vlsu_reset_sync), each
+     - 4
+     - 2
+     - the two synchronizer flops
+   * - vlsu itself
+     - 22
+     - 1
+     - the banks' reset register
+   * - total
+     - 45,568
+     - 12,676
+     -
+
+Most of the bank lies in bank_in and bank_entries (62% of its cells), and most of the top in
+vlsu_rob and vlsu_agen (84%). These units hold the storage that the architecture fixes
+(entries, hold buffer, issue queues, return FIFOs and slot states) in flops, with their
+load and read logic. ENTRIES is already at its lowest value, so the parameter cannot bring
+the bank back to the plan.
+
+The hierarchical totals lie about 1.3% above the flat synthesis of the flow, which gives
+34,763 cells and 7,650 flops in the bank, and 44,987 cells (44,991 with the four bank
+instances) and 12,676 flops at the top. In the hierarchical run ABC maps each unit alone,
+and no logic is simplified across a unit's ports. The bank's three extra flops there are
+the assertions' enable counter, which no logic reads, so the flat run removes it.
+
+Each partition is placed at 56% utilization. SLVT cells may be at most 28% of the cells at
+each level, and A0 aims at 20%, which leaves 8% (about 3,500 cells in a routed bank) of
+headroom for B0.
 
 Skew and IR drop
 ~~~~~~~~~~~~~~~~
 
-Skew is held within 100 ps across the hierarchy. The top's tree delivers clk to each bank's
-clock pin early by the bank's insertion delay, which is measured on the routed bank. That
-puts the top's clk registers about 550 ps behind the clk port at SS. axi_clk has a tree of
-its own for 54 registers, about 70 ps deep, and is timed together with clk, so a chain of
-BUFx4 at its root brings its registers to within 10 ps of the mean clk arrival at the top's
-registers (25 buffers on the tree of run top-a0-route-1). The tree builder leaves the
-registers behind some clock gates early, so each gate whose registers arrive a buffer's
-delay or more before the mean gets that many BUFx12 ahead of its clock pin.
+Skew is held within 100 ps across the hierarchy. It is the spread of clock arrivals over
+every register of the block, from flat timing of both levels, with the SRAMs left out
+because their clock is advanced on purpose (see Hold-buffer area). The budget is split
+between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Item
+     - Limit
+     - Corners
+   * - spread of clk arrivals over a bank's own registers
+     - 50 ps
+     - SS and FF
+   * - spread of clk arrivals over the top's own registers
+     - 50 ps
+     - SS and FF
+   * - each bank's mean arrival against the top's mean
+     - within 15 ps
+     - SS and FF
+   * - transition at every clock pin, those of SRAMs and clock gates included
+     - 60 ps
+     - TT
+
+We split it this way because each level is closed and signed off on its own, the bank once
+for all four placements, and a spread of 50 ps also keeps every port register within 5% of
+the period (55.6 ps) of its level's mean arrival, as sign-off requires. With each spread
+lying evenly about its mean, the widest pair across the boundary is then about
+25 + 15 + 25 = 65 ps apart, and the rest of the 100 ps covers spreads that lie unevenly.
+
+The top's tree delivers clk to each bank's clock pin early by the bank's insertion delay,
+which is measured on the routed bank (254.8 ps at SS and 158.3 ps at FF in run
+bank-a0-route-6), so that the means line up. The alignment is checked at both corners,
+because the bank's tree and the top's branch to its clock pin need not scale alike from SS
+to FF. That puts the top's clk registers about 550 ps behind the clk port at SS.
+
+axi_clk has a tree of its own for 54 registers, about 70 ps deep, and is timed together
+with clk, so a chain of BUFx4 at its root brings its registers to within 10 ps of the mean
+clk arrival at the top's registers (25 buffers on the tree of run top-a0-route-1). The tree
+builder leaves the registers behind some clock gates early, so each gate whose registers
+arrive a buffer's delay or more before the mean gets that many BUFx12 ahead of its clock
+pin.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops
 add. A bank may drop 1.0% and the top 2.0%, with 1.5 mW assumed for each SRAM (12 mW in a
