@@ -182,9 +182,9 @@ it, and the test or check that shows it.
        clocks enter by their own ports, and 50 ps of skew between them makes the axi_clk
        flop capture the new bit. Scan timing and shift simulation assume aligned clocks.
      - high
-     - Fixed. The top's axi_clk flops form the top segment of chain 7 alone, and a
-       lock-up latch on axi_clk passes that segment on to bank 0. The reset synchronizers
-       stay out of the chains.
+     - Fixed. The top's axi_clk flops form the top segment of chain 7 alone, at the end
+       of the chain, and a lock-up latch (DLLx1, open while clk is low) takes the chain
+       over from bank 3. The reset synchronizers stay out of the chains.
      - The floorplan and scan check, which fails a chain that changes clock without a
        lock-up latch (seen to fail with the latch removed), and the scan-shift simulation
        of the top

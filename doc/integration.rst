@@ -114,8 +114,10 @@ all older accesses in the block, and seq_done frees the tag.
 Scan
 ----
 
-There are eight chains. Chain i enters at scan_in[i], passes through the top's segment,
-then through banks 0, 1, 2 and 3 in series, and leaves at scan_out[i]. Scan mode is
+There are eight chains. Chain i enters at scan_in[i], passes through banks 0, 1, 2 and 3
+in series, then through the top's segment, and leaves at scan_out[i]. The axi_clk flops
+end chain 7, behind a lock-up latch (DLLx1, open while clk is low) that takes the chain over
+from bank 3. Scan mode is
 scan_en = 1 with both clocks at 10 ns. Each clock gate's test enable is scan_en, so all
 flops are clocked during shift. The two reset synchronizers, one for each domain, are not
 in the chains, so the tester holds rst_n and axi_rst_n high during shift and capture.

@@ -420,17 +420,20 @@ transition limit on signal nets is 160 ps (B0: 120 ps).
 
 Full scan is inserted after global placement. Each DFFHQN flop is swapped for SDFH and the
 chains are stitched in placement order, eight in each bank and eight in the top's
-segment. At the top each chain runs through the top's segment and then through banks 0 to
-3 in series. Scan ports are declared in the RTL of both levels so that the bank's LEF and
-RTL agree.
+segment. At the top each chain runs through banks 0 to 3 in series and then through the
+top's segment to scan_out. The banks' chains are connected in the RTL, so the banks' scan
+inputs are driven alike in the RTL and in the netlist, and the flow stitches only the top's
+own flops, between bank 3's scan_out and the port. Scan ports are declared in the RTL of
+both levels so that the bank's LEF and RTL agree.
 
 A chain never passes directly between the two clocks. In shift, clk and axi_clk enter
 through their own ports with no skew bound between them, so a clk flop that feeds the scan
 input of an axi_clk flop arriving 50 ps later would capture the new bit instead of the old
 one, and a slower shift clock would not help. The top's axi_clk flops, which are those of
-vlsu_csr, therefore form the top segment of chain 7 alone, and a lock-up latch (DLLx1, open
-while axi_clk is low) passes that segment's last bit on to the clk flops of bank 0. The
-other seven top segments hold clk flops only. The reset synchronizers stay out of the
+vlsu_csr, therefore form the top segment of chain 7 alone, at the end of the chain. A
+lock-up latch (DLLx1, open while clk is low) takes the last bit of bank 3's chain 7 and
+holds it through the next rising edge of clk, so an axi_clk flop that is clocked late
+still captures the old bit. The other seven top segments hold clk flops only. The reset synchronizers stay out of the
 chains.
 
 Memories

@@ -30,13 +30,31 @@ foreach module $synth_blackboxes {
 read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $block
 
+# Register arrays as flops, word by word, where the level asks for RTL
+# names. Left to synth, memory_share widens a small FIFO into fewer, wider
+# words, and the flops then take word numbers that the RTL does not have.
+set rtl_names [expr {[info exists synth_rtl_names] && $synth_rtl_names}]
+if {$rtl_names} {
+  yosys proc
+  memory -nowiden
+}
+
 # Generic synthesis, flat, with Kogge-Stone carry trees in place of the
 # default Brent-Kung ones, which have nearly twice the depth
 synth -flatten -top $block -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove
-opt_clean -purge
 
-# Register names follow the RTL, so that equivalence pairs them by name
+# Register names follow the RTL, so that equivalence pairs them by name.
+# The purging clean renames each net after a top-level port, or else after
+# the alphabetically first of its aliases, so a flop that drives a module
+# output would take the outside net's name. Where RTL names are asked for,
+# the flops are named before it. The nets are split only after it, since a
+# one-bit net that a flop drives whole would win over the port, and the
+# port would then be fed through a buffer.
+if {$rtl_names} {
+  yosys rename -wire t:*DFF*
+}
+opt_clean -purge
 splitnets
 yosys rename -wire t:*DFF*
 

@@ -618,7 +618,7 @@ module vlsu
   assign cache2_req_addr = {bank_req_addr[2], 2'd2};
   assign cache3_req_addr = {bank_req_addr[3], 2'd3};
 
-  // scan chain through the banks, where the flow adds the top segment ahead of bank 0
+  // scan chain through the banks, where the flow adds the top segment behind bank 3
   assign scan_chain[0] = scan_in;
   assign scan_out = scan_chain[NUM_BANKS];
 

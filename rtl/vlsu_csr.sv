@@ -142,33 +142,36 @@ module vlsu_csr
   // read channel
   logic                arready_q;
   logic                rvalid_q;
-  logic [31:0]         rdata_q;
+  logic [15:0]         rdata_q;
+  logic                id_read_q;
   logic [1:0]          rresp_q;
   logic                ar_fire;
   logic                rvalid_next;
   logic                read_aligned;
-  logic [31:0]         read_value;
+  logic [15:0]         read_value;
+  logic                read_id;
   logic                read_mapped;
 
   assign ar_fire = s_axi_arvalid & arready_q;
   assign rvalid_next = ar_fire | (rvalid_q & ~s_axi_rready);
   assign read_aligned = (s_axi_araddr[1:0] == 2'b00);
+  assign read_id = read_aligned & (s_axi_araddr[11:2] == ADDR_ID);
 
   always_comb begin
     read_mapped = read_aligned;
     case (s_axi_araddr[11:2])
-      ADDR_ID:         read_value = ID_VALUE;
-      ADDR_CTRL:       read_value = {31'd0, enable_q};
-      ADDR_ERR_STATUS: read_value = {29'd0, status_q};
-      ADDR_PERF_VLAT:  read_value = {28'd0, vlat_q};
-      ADDR_PERF_HOLDS: read_value = {16'd0, holds_q};
+      ADDR_ID:         read_value = ID_VALUE[15:0];
+      ADDR_CTRL:       read_value = {15'd0, enable_q};
+      ADDR_ERR_STATUS: read_value = {13'd0, status_q};
+      ADDR_PERF_VLAT:  read_value = {12'd0, vlat_q};
+      ADDR_PERF_HOLDS: read_value = holds_q;
       default: begin
-        read_value = 32'd0;
+        read_value = 16'd0;
         read_mapped = 1'b0;
       end
     endcase
     if (!read_aligned) begin
-      read_value = 32'd0;
+      read_value = 16'd0;
     end
   end
 
@@ -185,13 +188,16 @@ module vlsu_csr
   always_ff @(posedge axi_clk) begin
     if (ar_fire) begin
       rdata_q <= read_value;
+      id_read_q <= read_id;
       rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end
 
   assign s_axi_arready = arready_q;
   assign s_axi_rvalid = rvalid_q;
-  assign s_axi_rdata = rdata_q;
+  // Only the ID register sets bits 31:16, so one flop marks an ID read and gates the constant. With a flop for
+  // each bit, synthesis merges the equal ones and a single flop drives several outputs.
+  assign s_axi_rdata = {ID_VALUE[31:16] & {16{id_read_q}}, rdata_q};
   assign s_axi_rresp = rresp_q;
 
   // clears seen by the core, once per level

@@ -20,12 +20,12 @@ lef = "build/vlsu_bank/views/vlsu_bank.lef"
 gds = "build/vlsu_bank/final/vlsu_bank.gds"
 lib = { slow = "build/vlsu_bank/views/vlsu_bank_ss.lib", fast = "build/vlsu_bank/views/vlsu_bank_ff.lib", typical = "build/vlsu_bank/views/vlsu_bank_tt.lib" }
 
-# The axi_clk flops take a scan chain of their own, which a lock-up latch hands on to the
-# clk flops of bank 0.
+# The axi_clk flops end scan chain 7, behind a lock-up latch on clk that takes the chain over
+# from the clk flops of bank 3.
 [[allow]]
 what = "latch"
-names = ["scan_lockup_axi_clk"]
-reason = "lock-up latch between the axi_clk and clk segments of scan chain 7"
+names = ["scan_lockup_clk"]
+reason = "lock-up latch between the clk and axi_clk segments of scan chain 7"
 
 # Each cache port's line address carries its bank's number in bits 7:6. The AXI4-Lite
 # responses are OKAY or SLVERR, whose bit 0 is 0. No register has a 1 in these read-data
@@ -60,13 +60,14 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, synchronized in u_core_reset and u_axi_reset"
 
-# The flow stitches the scan chains after synthesis, so the RTL and the synthesized netlist
-# leave scan_out low and scan_in unread.
+# The RTL chains the banks from scan_in to scan_out. In placement the top's own flops are
+# stitched in between the scan_out pins of bank 3 and the scan_out ports, so only those ports
+# are driven otherwise than in the RTL.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in placement, after synthesis"
+reason = "the top's scan flops are stitched in placement between bank 3 and scan_out, after synthesis"
 
 [[mode]]
 name = "func"

@@ -20,13 +20,13 @@ if {$step eq "global"} {
     -pad_left $cell_padding -pad_right $cell_padding
 
   # Chains in placement order
-  # The top's own segment of chain i runs from scan_in[i] on the north edge
-  # down the strip and back to bank 0, which passes the chain on from bank
-  # to bank and out at scan_out[i]. The axi_clk flops take the last chain
-  # alone, and a lock-up latch on axi_clk hands it to the clk flops of bank
-  # 0, since the two clocks reach their ports with no set skew in shift.
+  # Chain i passes through the four banks as in the RTL, from scan_in[i]
+  # into bank 0 to the scan_out[i] pin of bank 3. The top's own segment
+  # then runs from that pin, at the south end of the strip, north up one
+  # column of the strip to the port scan_out[i] on the north edge. The
+  # axi_clk flops take the segment of the last chain alone.
   set block [ord::get_db_block]
-  set first_bank [$block findInst u_bank0]
+  set last_bank [$block findInst u_bank3]
   set core_flops {}
   set axi_flops {}
   foreach inst [scan_flops] {
@@ -36,17 +36,39 @@ if {$step eq "global"} {
       lappend core_flops $inst
     }
   }
-  set orders [chain_order $core_flops [expr {$scan_chains - 1}] $scan_band x 1]
-  lappend orders [lindex [chain_order $axi_flops 1 $scan_band x 1] 0]
+  set orders [lmap flops [chain_order $core_flops [expr {$scan_chains - 1}] $scan_band x 0] {lreverse $flops}]
+  lappend orders [lreverse [lindex [chain_order $axi_flops 1 $scan_band x 0] 0]]
   set last [expr {$scan_chains - 1}]
   set chain 0
   foreach flops $orders {
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set sink [$first_bank findITerm "scan_in\[$chain\]"]
-    if {$chain == $last} {
-      set sink [lockup_latch $sink axi_clk [lindex $flops end]]
-    }
+    set bank_pin [$last_bank findITerm "scan_out\[$chain\]"]
+    set bank_net [[$bank_pin getNet] getName]
+    set sink [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [[$sink getNet] getName]
+    set source [odb::dbNet_create $block "u_bank3_scan_out_$chain"]
+    $bank_pin disconnect
+    $bank_pin connect $source
     stitch_chain $source $sink $flops
+
+    # The placer buffered the long net from bank 3 to the port, and those
+    # buffers now drive nothing
+    set net [$block findNet $port_net]
+    if {$net ne "NULL"} {
+      remove_dangling_drivers $net
+    }
+    set net [$block findNet $bank_net]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+
+    # A latch on clk, open while clk is low, hands the bit that a clk flop
+    # of bank 3 launched to the first axi_clk flop. Its output changes half
+    # a period after the clk edge, so the axi_clk flop keeps hold even where
+    # axi_clk reaches it later than clk reached the launching flop.
+    if {$chain == $last} {
+      set first [lindex $flops 0]
+      [lockup_latch [$first findITerm SI] clk $first] connect $source
+    }
     puts "chain $chain: [llength $flops] flops"
     incr chain
   }

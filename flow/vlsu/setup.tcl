@@ -22,6 +22,9 @@ set synth_vts {LVT RVT}
 set flop_vt LVT
 set synth_macros [list $sram]
 set synth_blackboxes [list $bank]
+# Flops keep their RTL names. Flattened, most of the top's registers drive
+# module outputs, and would be named after the top-level nets.
+set synth_rtl_names 1
 # ABC maps toward the logic budget of a register-to-register path: 1,111 ps less
 # 30 ps uncertainty, 5% derate, about 90 ps clock to output, 40 ps scan-flop setup
 # and a tenth for wires and repair buffers
