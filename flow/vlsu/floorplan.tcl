@@ -148,9 +148,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Power grid
 # Rails and M5/M6 straps over the top's own rows as in the bank, M7 straps
-# over everything, and M8/M9 straps over the whole die with the supply pins
-# on M9. The banks' M6 pins join the M7 straps. The cut pitches on M6/M7 and
-# M8/M9 keep the via spacing of the kit's rules.
+# over everything, denser M5 and M7 straps over the reorder SRAMs, and M8/M9
+# straps over the whole die with the supply pins on M9. The banks' M6 pins
+# join the M7 straps. The cut pitches on M6/M7 and M8/M9 keep the via
+# spacing of the kit's rules.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -171,8 +172,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -macro -cells $bank -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+# Each reorder SRAM draws 6.5 mW at sign-off, its Liberty's 5 mW and the
+# 1.5 mW assumed. On the core's straps alone it hung on one M5 strap, fed
+# over 4 um of M6 from the nearest M7 strap, and dropped 22 mV (3.1%), so
+# its M4 bars get an M5 strap every 1.35 um and M7 comes down every 5.4 um.
 define_pdn_grid -name srams -macro -cells $sram -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$grid_pitch / 4}] -offset 0.3
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.192 -pitch $grid_pitch -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
