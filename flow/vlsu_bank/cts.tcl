@@ -47,6 +47,7 @@ report_corners cts_tree clk $sram
 
 # Setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # Legal placement

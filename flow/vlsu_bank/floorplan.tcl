@@ -46,13 +46,13 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
-set placed_area [expr {($cell_area + $scan_area) * (1 + $repair_growth)}]
+set placed_area [expr {max($routed_cell_area, $cell_area + $scan_area)}]
 puts [format "cells %.0f um2, scan %.0f um2, SRAMs %.0f um2" $cell_area $scan_area $sram_area]
 
 # Outline
-# Near-square from the area at the target utilization, taps counted, and at
-# least as tall as a column of SRAMs. Height and margins keep to a 2.16 um
-# grid (rows and M4 tracks) so that the top can place the bank on its own.
+# Near-square at the target utilization, and at least as tall as a column
+# of SRAMs. Height and margins keep to a 2.16 um grid (rows and M4 tracks)
+# so that the top can place the bank on its own.
 set row_height 0.27
 set y_grid 0.048
 set x_grid 0.432
@@ -60,12 +60,8 @@ set bank_grid 2.16
 set per_column [expr {[llength $srams] / $sram_columns}]
 set sram_pitch [expr {ceil($sram_height / $y_grid) * $y_grid}]
 set column_height [expr {($per_column - 1) * $sram_pitch + $sram_height}]
-set tap_master [$db findMaster $tap_cell]
-set tap_area [master_area $tap_master]
-set core_area [expr {($placed_area + $sram_area) / $utilization}]
-set core_height [expr {ceil(max(sqrt($core_area), $column_height) / $bank_grid) * $bank_grid}]
-set taps [expr {$core_height / $row_height * (ceil(sqrt($core_area) / $tap_distance) + 2)}]
-set core_area [expr {($placed_area + $sram_area + $taps * $tap_area) / $utilization}]
+set core_area [expr {($placed_area + $routed_tap_area + $sram_area) / $utilization}]
+set core_height [expr {round(max(sqrt($core_area), $column_height) / $bank_grid) * $bank_grid}]
 set core_width [expr {ceil($core_area / $core_height / $x_grid) * $x_grid}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

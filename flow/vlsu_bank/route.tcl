@@ -5,10 +5,15 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/cts.tcl
 source flow/lib/route.tcl
+source flow/lib/clock_repair.tcl
+source flow/lib/clock_balance.tcl
 source flow/vlsu_bank/setup.tcl
 set_thread_count $threads
 set step $::env(STEP)
 
+# Global routes with the gated branches balanced on their wires. The
+# resizer stops with EST-0104 after cells are added in the database under a
+# global route, so repair runs in a session of its own.
 if {$step eq "global"} {
   open_clocked_stage [stage_file cts]
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,6 +24,28 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners route_global_first clk $sram
 
+  set gate_delay_ps 25
+  global_route -start_incremental
+  balance_gated_branches clk $clock_buffer $gate_delay_ps
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_corners route_global_balanced clk $sram
+  remove_unloaded_clock_buffers
+  save_stage route_balanced
+  exit
+}
+
+if {$step eq "repair"} {
+  open_clocked_stage [stage_file route_balanced]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  route_globally $build_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_corners route_global_rerouted clk $sram
+
   # Repair on the global route's wires
   # The scan enable's case analysis is lifted while repair_design runs, as
   # in placement.
@@ -28,7 +55,8 @@ if {$step eq "global"} {
   legalize_routed
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $route_setup_margin_ps -verbose
-  repair_timing -hold -hold_margin $hold_margin_ps -verbose
+  unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
+  repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
   legalize_routed
 
   # Reports and database

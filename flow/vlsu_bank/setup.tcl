@@ -29,7 +29,12 @@ set feed_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # Floorplan
 set utilization 0.56
-set repair_growth 0.14
+# Standard-cell and tap area of the routed bank at RTL freeze (run
+# bank-a0-route-6). Synthesis and scan came to 4,943 um2 of it, and the
+# tree, hold and repair buffers add the rest, so the outline is sized from
+# the routed figures.
+set routed_cell_area 6855
+set routed_tap_area 89.2
 set core_margin 2.16
 set sram_columns 2
 set sram_channel 16.2
@@ -69,6 +74,10 @@ set sram_clock_advance_fast_ps 30
 set setup_margin_ps 10
 set hold_margin_ps 10
 
+# Hold repair may use the kit's delay cells, which the dont-use list bars by
+# their xp drive names
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Routing
 # Global-route capacity held back for pin access and vias on the lower
 # layers, where the cells' pins and the rails crowd. M5 and M6 keep all of
@@ -80,6 +89,11 @@ set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0 M6 0}
 # took 25 nets past the 160 ps transition limit (to 176 ps)
 set route_setup_margin_ps 35
 set route_slew_margin 25
+
+# Hold repair on the global route aims 20 ps past the limit. Extraction took
+# 10 ps of the repaired hold at FF in run bank-a0-route-6, flat timing reads
+# hold 4 to 6 ps worse than the bank alone, and B0 adds 5 ps of uncertainty.
+set route_hold_margin_ps 20
 
 # ECO
 # Sign-off holds clock pins to 60 ps of transition at TT. The ECO reads SS
