@@ -173,6 +173,35 @@ proc delay_register_tree {port heads blocks clock buffer insertion_file} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set insertion [block_insertion $insertion_file SS]
+  # A BUFx12 at the root adds about 22 ps at SS with the clock wires at their
+  # extracted resistance. Each round adds what the gap asks for at the delay
+  # that the round before measured. The 10 ps more leaves the banks early, for
+  # the buffers at their pins to make up.
+  set step 22.0
+  set added 0
+  set late [blocks_late $blocks $clock $insertion]
+  puts [format "%s: the banks' registers %.1f ps after the top's" $clock $late]
+  for {set round 0} {$round < 3} {incr round} {
+    set count [expr {int(ceil(($late + 10.0) / $step))}]
+    if {$count <= 0} {
+      break
+    }
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {$iterm ni $heads && [$iterm isInputSignal]} {
+        add_clock_delay $iterm $master register_clock_delay $count
+      }
+    }
+    estimate_parasitics -placement
+    set before $late
+    set late [blocks_late $blocks $clock $insertion]
+    set step [expr {max(10.0, ($before - $late) / $count)}]
+    incr added $count
+  }
+  puts [format "%s: %d buffers at the register tree's root; the banks' registers %.1f ps after the top's" $clock $added $late]
+}
+
+# How late (ps) the latest block's registers are against the top's at SS
+proc blocks_late {blocks clock insertion} {
   set registers [lindex [register_latency $clock SS] 1]
   set late -1e9
   foreach inst $blocks {
@@ -182,17 +211,5 @@ proc delay_register_tree {port heads blocks clock buffer insertion_file} {
     }
     set late [expr {max($late, $arrival + $insertion - $registers)}]
   }
-  # A BUFx12 adds about 28 ps at SS. The 10 ps more leaves the banks early,
-  # for the buffers at their pins to make up.
-  set count [expr {int(ceil(($late + 10.0) / 28.0))}]
-  puts [format "%s: the banks' registers %.1f ps after the top's; %d buffers at the register tree's root" $clock $late [expr {max(0, $count)}]]
-  if {$count <= 0} {
-    return
-  }
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {$iterm ni $heads && [$iterm isInputSignal]} {
-      add_clock_delay $iterm $master register_clock_delay $count
-    }
-  }
-  estimate_parasitics -placement
+  return $late
 }
