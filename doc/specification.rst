@@ -975,17 +975,97 @@ reorder buffer.
 B0 stepping
 -----------
 
-B0 is a script on the routed A0 databases of both levels. It tightens hold uncertainty to
-10 ps and the transition limit to 120 ps, under these conditions:
+B0 is the second stepping of the block. After A0 correlation, reliability raised the hold
+uncertainty and lowered the transition limit on signal nets. B0 keeps A0's RTL and is made
+by an ECO script on the routed A0 database of each level, the bank first and then the top
+with the B0 bank's views. A0 is delivered at its own limits, so both databases are kept.
 
-* The clock tree, flops, macros, pins and power grid stay frozen.
-* At most 4% of the instances of each level are added, resized or moved, which is about
-  1,040 in a bank and 760 at the top.
-* Setup WNS stays at or above zero at SS, and the SLVT cap of 28% still holds.
-* The netlist is proved equivalent to the unchanged RTL.
+Limits
+~~~~~~
 
-A0 must leave room for it. The A0 run records count the FF hold endpoints with less than
-5 ps of slack and the nets whose transition is above 120 ps, and together they must stay
-well under the 4% figure. A0 also leaves placement room near the SRAM inputs and the flops,
-and keeps SLVT near 20%. B0 has separate sign-off configurations, vlsu_bank_b0 and vlsu_b0,
-with the same limits as A0 apart from hold uncertainty and transition.
+Every other limit is A0's, in both modes and at both levels.
+
+========================================= ========== ==========
+Limit                                     A0         B0
+========================================= ========== ==========
+Hold uncertainty, clk and axi_clk          5 ps       10 ps
+Transition on signal nets                  160 ps     120 ps
+Setup uncertainty                          30 ps      30 ps
+Setup WNS at SS                            >= 0       >= 0
+SLVT share of the cells at each level      <= 28%     <= 28%
+Hold-cell area at each level               < 8%       < 8%
+Changed instances at each level            not set    <= 4%
+========================================= ========== ==========
+
+The constraints of each mode are A0's, followed by a short B0 file of each level that sets
+the new hold uncertainty and transition limit. The sign-off configurations vlsu_bank_b0 and
+vlsu_b0 include their own locked limits and read both files.
+
+The transition limit is set on the whole design, as in A0, so it binds the clock nets as
+well. B0 cannot change the clock tree, so A0 must build its trees with every clock-net
+transition under 120 ps at SS. On the routed top of run top-a0-route-3, 16 clock-net pins
+are over that (up to 158 ps at the inputs of the leaf buffers), and the bank has none.
+
+Rules of the change
+~~~~~~~~~~~~~~~~~~~
+
+The ECO may only do these things:
+
+* Hold is mended with delay cells or buffers on data paths. No clock net is touched.
+* A transition over the limit is mended by resizing the net's driver or by buffering the
+  net.
+* Setup may be mended by resizing, including a change of threshold flavour, so long as the
+  SLVT share stays within 28%.
+
+The clock tree, flops, latches, SRAMs, bank copies, pins and power grid stay exactly as A0
+left them. The sign-off configuration holds the ports, the logic (only sizes and buffers
+may differ, and registers keep their names), the clock tree, the pins, the pin order and
+the outline against the routed A0 database. At the top it also holds M8 and M9 and the vias
+V7 and V8, which carry only power. The project's own frozen check compares the master,
+origin and orientation of every flop, latch, SRAM and bank copy, and every wire and via of
+the supply nets, between the A0 and B0 databases. The B0 netlist must be proved equal to
+the unchanged RTL and to A0's synthesized netlist.
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+The 4% is counted over the standard cells of a level that have signal pins: logic, flops,
+latches, clock gates and tie cells. Fillers, taps and macros (SRAMs, and the bank copies at
+the top) are not counted, because an ECO removes and refills fillers freely and may not
+touch the others. A cell counts once for each of the three ways it can change: added,
+resized (a threshold swap counts as resized) or moved. Removed cells are not expected.
+
+============ ============================================================ ======== ========
+Level        Counted cells of the routed A0 database                      Cells    4%
+============ ============================================================ ======== ========
+vlsu_bank    7,650 scan flops, 131 clock gates, 8 tie cells, 36,515 other  44,304   1,772
+vlsu         12,676 flops, 1 latch, 92 clock gates, 539 tie cells,         61,371   2,454
+             48,063 other
+============ ============================================================ ======== ========
+
+The counts are from runs bank-a0-route-6 and top-a0-route-3, and they are recomputed when
+A0 is rebuilt. The sign-off goal adds the figures cells_added, cells_resized and
+cells_moved of the frozen check and holds the sum to the 4% figure.
+
+Readiness of A0
+~~~~~~~~~~~~~~~
+
+On the routed A0 databases with extracted wires and the B0 constraints, before any change:
+
+=================================== ================== ===================
+Figure                              vlsu_bank          vlsu
+=================================== ================== ===================
+Hold misses at FF, func             27 (worst -5.9 ps) 324 (worst -16.8 ps)
+Hold misses at FF, scan             3 (worst -3.6 ps)  6 (worst -4.9 ps)
+Signal pins over 120 ps at SS       584 on 129 nets    1,223 on 471 nets
+Setup WNS at SS                     +15.2 ps           +1.6 ps
+=================================== ================== ===================
+
+A trial repair in a scratch session, with placement estimates on the new nets, added and
+resized 207 cells in the bank and 964 at the top, and moved one and 27 more in
+legalization. That is 0.5% and 1.6% of the counted cells. Hold cells then take 5.7% and
+7.3% of the cell area, and SLVT 1.3% and 0.7% of the cells. Most of the top's hold misses
+are in the reorder buffer's return buffers behind the banks' ret_data outputs. The
+transition repair cost the bank 10 ps of setup slack at SS on estimated wires, so at the
+top, with 1.6 ps of slack, the ECO must keep its buffers off the critical paths or recover
+setup afterwards.
