@@ -94,8 +94,11 @@ $(BANK)/cts.odb: $(BANK)/place.odb $(call stamps,flow/vlsu_bank/cts.tcl flow/lib
 
 # Routing in three steps: global with repair, detailed, and after the ECO the
 # fill with the final database, its extraction and timing at both corners
-$(BANK)/route_global.odb: $(BANK)/cts.odb $(call stamps,flow/vlsu_bank/route.tcl flow/lib/route.tcl)
-	$(call run,bank route_global,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=global \
+$(BANK)/route_global.odb: $(BANK)/cts.odb $(call stamps,flow/vlsu_bank/route.tcl flow/lib/route.tcl flow/lib/clock_repair.tcl flow/lib/clock_balance.tcl)
+	$(call run,bank route_balance,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=global \
+	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route_balance.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/route_balance.log; exit 1)
+	$(call run,bank route_global,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=repair \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route_global.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/route_global.log; exit 1)
 
@@ -173,7 +176,8 @@ $(TOP)/place.odb: $(TOP)/place_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu/place.tcl > $(TOP)/logs/place.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/place.log; exit 1)
 
-$(TOP)/cts.odb: $(TOP)/place.odb $(BANK)/views/vlsu_bank_clock.txt $(call stamps,flow/vlsu/cts.tcl flow/lib/cts.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow/lib/reorder.tcl)
+$(TOP)/cts.odb: $(TOP)/place.odb $(BANK)/views/vlsu_bank_clock.txt $(call stamps,flow/vlsu/cts.tcl flow/vlsu/clock_tree.tcl \
+	  flow/vlsu/scan_chains.tcl flow/lib/cts.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow/lib/reorder.tcl)
 	$(call run,top cts,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/cts.tcl > $(TOP)/logs/cts.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/cts.log; exit 1)
@@ -231,3 +235,4 @@ clean-top:
 # the level targets
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/b0.mk
