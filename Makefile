@@ -192,15 +192,17 @@ $(TOP)/route.odb: $(TOP)/route_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/route.log; exit 1)
 
-$(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/eco.tcl flow/lib/eco.tcl)
+# ECO on the routed database with delay cells for hold: one session extracts
+# the wires, a second repairs on those parasitics and routes the changed nets
+$(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/eco.tcl flow/lib/eco.tcl flow/lib/hold_eco.tcl)
+	$(call run,top eco extract,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=extract \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco_extract.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/eco_extract.log; exit 1)
 	$(call run,top eco repair,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=repair \
-	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco_repair.log 2>&1 \
-	  || (tail -20 $(TOP)/logs/eco_repair.log; exit 1)
-	$(call run,top eco apply,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=apply \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/eco.log; exit 1)
 
-$(TOP)/route/final.odb: $(TOP)/eco.odb
+$(TOP)/route/final.odb: $(TOP)/eco.odb $(call stamps,flow/lib/hold_eco.tcl)
 	$(call run,top route_final,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=final \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route_final.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/route_final.log; exit 1)

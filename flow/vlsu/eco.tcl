@@ -6,50 +6,90 @@ source flow/lib/report.tcl
 source flow/lib/cts.tcl
 source flow/lib/route.tcl
 source flow/lib/eco.tcl
+source flow/lib/hold_eco.tcl
 source flow/vlsu/setup.tcl
 set_thread_count $threads
 set step $::env(STEP)
 
-# A routed database is changed only by swapping cells for another threshold
-# flavour of the same cell, so that no wire moves. A full detailed route
-# after repair gave new wires and a worse setup slack than before.
 read_db [stage_file route]
 read_timing $corners $vts $macro_libs
 set_dont_use $dont_use_cells
 set_parasitics
+puts "eco: [name_nets_apart] nets renamed apart from instances"
+
+# Extraction of the routed database
+# The repair reads these parasitics in a session of its own, because an
+# extraction drops the router's patches, and a detailed route after it in the
+# same session met 985,428 violations.
+if {$step eq "extract"} {
+  read_extracted $build_dir/reports/eco_before.spef
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+  report_corners eco_before {clk axi_clk} $sram
+  puts "eco: misses before: [join [eco_misses [slow_clock_leaves $eco_clock_slew_ps]] {, }]"
+  exit
+}
+
+# The constraints come after the parasitics. The port budgets count from
+# the register nearest the mean clock arrival, which is picked on the wires
+# at hand, and one picked without the clock's wires put the sequencer's
+# inputs 37 ps early at SS.
+read_parasitics $build_dir/reports/eco_before.spef
 set ::clock_tree_built 1
 read_constraints $sdc_file
 
-# A swap marks the cell's nets for the global router, which crashes unless
-# an incremental global route is open.
+# Every edit from here on marks its nets for the global router
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+set before [cell_snapshot]
 
-# Repair by threshold swaps on the extracted wires
-# repair_timing removed the wires of some nets on the cells it swapped, so
-# this session only writes the swaps down.
-if {$step eq "repair"} {
-  read_extracted $build_dir/reports/eco_before.spef
-  report_corners eco_before {clk axi_clk} $sram
-  puts "eco: misses before: [join [eco_misses [slow_clock_leaves $eco_clock_slew_ps]] {, }]"
-  set masters [instance_masters]
-  repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -verbose
-  puts "eco: [faster_slew_drivers] drivers of slow transitions swapped to SLVT"
-  puts "eco: [write_swaps $masters $build_dir/reports/eco_swaps.txt] cells swapped"
-  exit
-}
+# Transitions by threshold swaps of their drivers, which move no cell
+puts "eco: [faster_slew_drivers] drivers of slow transitions swapped to SLVT"
 
-# The swaps on the routed database, then the same extraction again. The
-# database is saved ahead of the extraction, which drops the router's patches.
-puts "eco: [apply_swaps $build_dir/reports/eco_swaps.txt] cells swapped"
+# Setup by threshold swaps
+repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -verbose
+
+# Hold at FF with delay cells
+# A delay cell costs about three times its FF delay at SS (an HB4xp67 gives
+# 40 ps at FF and took 126 ps at SS behind seq_tag[0]), so each goes only
+# where its loads keep that much setup slack. The input ports' own nets take
+# no cell, since they often feed setup-critical logic as well.
+set eco_hold_setup_margin_ps 130
+set eco_hold_margin_ps 5
+repair_hold $hold_delay_cells $eco_hold_setup_margin_ps $eco_hold_margin_ps [input_port_nets]
+report_corners eco_repair {clk axi_clk} $sram
+puts "eco: misses after repair: [join [eco_misses [slow_clock_leaves $eco_clock_slew_ps]] {, }]"
+
+# New and resized cells into free sites
+# Each keeps two sites clear of the old cells, whose pins then keep the
+# access points that their wires end on.
+set changes [cell_changes $before]
+legalize_alone [changed_cells $changes {added resized}] 2
+set changes [cell_changes $before]
+report_changes eco $changes [dict size $before]
+
+# Wires to route again
+# A threshold swap keeps the cell's layout and its wires. The signal nets of
+# the old cells within a micron of a new one are routed again as well, since
+# the router stopped on their pins (DRT-1231) when it ripped up their old
+# wires in its later passes.
+set neighbour_distance_um 1.0
+set placed [changed_cells $changes {added resized moved}]
+set nets [signal_nets [instances_near $placed $neighbour_distance_um $neighbour_distance_um]]
+lappend nets {*}[signal_nets [lmap name $placed {[ord::get_db_block] findInst $name}] 1]
+set nets [lsort -unique $nets]
+puts "eco: [destroy_wires $nets] of [llength $nets] nets to route again"
+global_route -end_incremental -allow_congestion
+
+# Detailed route of those nets
+route_changed_nets $build_dir/reports/eco_drc.rpt $neighbour_distance_um 3
+set markers [router_markers $build_dir/reports/eco_drc.rpt]
+puts "router markers: $markers"
 set unrouted [unrouted_nets]
-if {$unrouted} {
-  error "$unrouted nets lost their wires"
+if {$markers || $unrouted} {
+  error "ECO route left $markers router markers and $unrouted nets without wires"
 }
 save_stage eco
-read_extracted $build_dir/reports/eco_after.spef
-report_corners eco {clk axi_clk} $sram
-puts "eco: misses after: [join [eco_misses [slow_clock_leaves $eco_clock_slew_ps]] {, }]"

@@ -34,9 +34,13 @@ if {$step eq "global"} {
 
   # Repair on the global route's wires
   # The scan enable's case analysis is lifted while repair_design runs, as
-  # in placement.
+  # in placement. No wire runs unbuffered past 90 um, since the global
+  # route's estimate gives a long wire half to two thirds of its extracted
+  # transition. Three nets with loads 96 to 136 um from their drivers read
+  # 84 to 107 ps here and 161 to 181 ps once extracted, against 160 ps.
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+  set max_wire_um 90
+  repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_um
   set_case_analysis 0 [get_ports scan_en]
   legalize_congested
   estimate_parasitics -global_routing
@@ -71,14 +75,9 @@ set_parasitics
 filler_placement $filler_cells
 check_placement -verbose
 
-# Verilog holds nets and instances in one name space, and the clock stage
-# names each delay buffer and the net that it drives alike
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
+# Nets named apart from instances, as in the ECO
+source flow/lib/hold_eco.tcl
+puts "route: [name_nets_apart] nets renamed apart from instances"
 global_connect
 require_supplies
 
@@ -92,9 +91,7 @@ write_verilog -remove_cells $filler_cells $build_dir/route/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/route/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/route/final.spef
-}
+read_parasitics $build_dir/route/final.spef
 set ::clock_tree_built 1
 read_constraints $sdc_file
 report_corners route {clk axi_clk} $sram
