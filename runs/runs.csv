@@ -49,3 +49,8 @@ top-a0-route-3,vlsu,clock tree,-1.4,-1.4,1.0,,,9569,78.9,60082
 top-a0-route-3,vlsu,global route (after repair),8.8,0.0,10.0,0,,9697,79.1,61371
 top-a0-route-3,vlsu,ECO by threshold swaps and final (extracted),3.2,0.0,-11.8,0,0,9697,79.1,61371
 top-a0-route-3,vlsu,trial ECO with delay cells (extracted; not in the flow),-47.9,-47.9,4.1,0,0,9730,79.1,61699
+bank-a0-route-7,vlsu_bank,place,-19.6,-220.0,-9.4,,,6169,51.7,37526
+bank-a0-route-7,vlsu_bank,clock tree,7.7,0.0,0.6,,,6740,55.3,41843
+bank-a0-route-7,vlsu_bank,global route (after balancing and repair),21.1,0.0,17.7,0,,7019,57.1,44552
+bank-a0-route-7,vlsu_bank,ECO by threshold swaps and final (extracted),11.8,0.0,9.1,0,0,7019,57.1,44552
+top-a0-route-3,vlsu,ECO stage with delay cells on the routed database (extracted; scratch copy),19.5,0.0,4.0,0,0,9710,79.1,61499

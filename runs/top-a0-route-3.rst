@@ -170,3 +170,38 @@ Open
 - The run was built on bank-a0-route-5's timing views, which differ from
   make's rebuilt bank (bank-a0-route-6) by up to 0.3 ps, so make rebuilds
   the top from its floorplan.
+
+The ECO stage on this database
+------------------------------
+
+The ECO stage of commit 535b7f3 was run on a scratch copy of this run's
+routed database, by the stage's own commands. It extracts in one session,
+then repairs in the next from that SPEF, with the constraints read after
+the wires, so that the port budgets count from the extracted tree. In the
+trial the constraints had been read before any clock wire, which put the
+sequencer's inputs 37 ps early at SS and gave the -47.9 ps above. Hold
+repair keeps off the input ports' nets and needs 130 ps of setup slack at
+a cell's loads::
+
+    eco: 128 added, 0 resized, 20 swapped, 0 moved, 0 removed; 148 of 71237 instances changed (0.21%)
+    eco: 2116 of 2374 nets to route again
+
+The router's markers fell 3,880, 198, 95, 3, 1, 1 and 0 over its passes.
+Three earlier attempts had stopped on DRT-1231 at u_agen flop pins beside
+new cells, or lost their wires to a pin-access call. The new cells now keep
+two sites clear of old ones, and the signal nets of cells within 1 um are
+routed again.
+
+=============================== ================ ================
+Figure, extracted               before the ECO   after the ECO
+=============================== ================ ================
+Setup at SS (ps)                +3.2             +19.5
+Hold at FF (ps)                 -11.8            +4.0
+Hold cells, share of cell area  6.98%            7.10%
+Router markers                  0                0
+=============================== ================ ================
+
+A `signoff run --only slack,electrical` of the result passed slack (setup
++18.1 ps, hold +3.97 ps at FF) and still failed electrical, with eight pins
+over 160 ps at SS, worst _54563_/A2 at 181.8 ps. DRC, LVS and the rest of
+sign-off were not run on it.
