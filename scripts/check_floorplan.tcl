@@ -29,12 +29,11 @@ proc finish {} {
   exit [expr {$::failed > 0}]
 }
 
-# Targets. A bank is a partition, held to the specification's 56% utilization within 4 points
-# (repair and the clock tree still add cells after placement) and to a near-square outline,
-# its longer side at most 10% over the shorter. The top is held to its channels between the
-# banks.
+# Targets. A bank is a partition, held to the specification's 56% utilization within 2 points
+# once routed and to a near-square outline, its longer side at most 10% over the shorter. The
+# top is held to its channels between the banks.
 set utilization_target 56.0
-set utilization_tolerance 4.0
+set utilization_tolerance 2.0
 set max_aspect 1.10
 set max_channel 10.0
 set chain_count 8
@@ -175,14 +174,35 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-# Utilization: cells, taps and macros over the core
+# Utilization: the outline is sized from the routed bank's cell and tap area, since the tree,
+# hold and repair buffers still add cells after placement. The planned figure must meet the
+# target, and the placed cells must not already exceed the routed area that it assumes.
 if {[dict get $target partition]} {
   set faults {}
-  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    lappend faults [format "%.1f%%, target %.0f%% within %.0f points" $utilization $utilization_target $utilization_tolerance]
+  set routed_area ""
+  if {$have_settings} {
+    set routed_cells [setting routed_cell_area]
+    set routed_taps [setting routed_tap_area]
+    if {[string is double -strict $routed_cells] && [string is double -strict $routed_taps]} {
+      set routed_area [expr {$routed_cells + $routed_taps}]
+    }
   }
-  verdict utilization $faults [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    $utilization $cell_area $macro_area $core_area]
+  if {$routed_area eq ""} {
+    lappend faults "no routed_cell_area and routed_tap_area settings"
+    set planned 0.0
+  } else {
+    set planned [expr {100.0 * ($routed_area + $macro_area) / $core_area}]
+    if {abs($planned - $utilization_target) > $utilization_tolerance} {
+      lappend faults [format "%.1f%% planned once routed, target %.0f%% within %.0f points" \
+        $planned $utilization_target $utilization_tolerance]
+    }
+    if {$cell_area > $routed_area} {
+      lappend faults [format "placed cells and taps take %.0f um2, more than the %.0f um2 of the routed bank that sized the outline" \
+        $cell_area $routed_area]
+    }
+  }
+  verdict utilization $faults [format "%.1f%% planned once routed, %.1f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $planned $utilization $cell_area $macro_area $core_area]
 } else {
   puts [format "note utilization: %.1f%%, not a partition" $utilization]
 }
