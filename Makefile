@@ -238,3 +238,4 @@ clean-top:
 include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/b0.mk
+include scripts/pictures.mk
