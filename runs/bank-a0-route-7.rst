@@ -125,3 +125,26 @@ run wrote itself. The row is removed and the whole run repeated.
 The own level check passes utilization (57.08%), outline and SLVT (1.36%)
 and fails the hold-cell area. The scan-shift simulation of the routed bank
 passes (8 chains, 7,650 flops), as does the four-state simulation.
+
+Rebuild and second sign-off run
+-------------------------------
+
+The build folder was lost with its machine, so the bank was rebuilt by
+`make bank-final bank-views` at eight threads from commit 15ece85, whose
+bank inputs are those of the first build. Every stage report matched the
+first build to the last digit (clock tree, balancing, global route,
+extraction), and the views give the same insertion delay. The rebuild took
+75 minutes, 24 of them in the clock stage, 23 in the repair session and
+24 in detailed routing.
+
+The second whole `signoff run`, with `--record`, passed::
+
+    PASS  slack        36 of 36 items passed, 610 s
+    PASS  drc          3 of 3 items passed, 2158 s
+    SIGNOFF PASS vlsu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It recorded setup slack of +21.9 ps at SS and hold slack of +9.1 ps at FF,
+57.7 mW and 419,708 um of wire. The reasons for the six checks that are not
+applicable are those given above. The own level check, the scan-shift
+simulation of the routed database and the four-state simulation gave the
+same verdicts as before, with hold cells at 8.18% the one miss.
