@@ -13,15 +13,15 @@ placed four times, and the top `vlsu`.
 <img src="runs/top-a0-route-3.png" alt="Routed top with its four banks" width="150">
 
 The design is **not signed off**. The full RTL passes its bench at both levels. Both levels
-are built by make from their RTL to a routed database and GDS. The bank was rebuilt at 56%
-utilization in run bank-a0-route-7, whose `signoff run` passes slack, electrical, the
-netlist comparisons and the power grid, and whose own level check misses the hold-cell
-area (8.18% against 8%). The latest routed top is run top-a0-route-3 (above), on the
-earlier bank of bank-a0-route-5 and the flow of commit b00fe95. Its `signoff run` failed
-hold, transition, clocks, IR drop, the netlist comparisons and the levels check. Since then
-the top's flow has a new clock tree, a stronger grid at the reorder SRAMs, an ECO stage with
-delay cells and an RTL scan order that the netlist comparisons accept, and the top is being
-rebuilt on bank-a0-route-7. Each miss is listed in `signoff/pending`.
+are built by make from their RTL to a routed database and GDS. The bank is signed off: run
+bank-a0-route-7, rebuilt from commit 15ece85, gives SIGNOFF PASS in its whole `signoff run`,
+and its own level check misses only the hold-cell area (8.18% against 8%). The latest routed
+top is run top-a0-route-3 (above), on the earlier bank of bank-a0-route-5 and the flow of
+commit b00fe95. Its `signoff run` failed hold, transition, clocks, IR drop, the netlist
+comparisons and the levels check. Since then the top's flow has a new clock tree, a stronger
+grid at the reorder SRAMs, an ECO stage with delay cells and an RTL scan order that the
+netlist comparisons accept, and the top is being rebuilt on bank-a0-route-7. Each miss is
+listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -74,8 +74,8 @@ Closed:
 - Constraints by mode (func, scan) for both levels, and B0's constraints read after them.
 - The whole flow in make for both levels, from synthesis to GDS and the bank's views. Make
   reruns a stage only when the content of its inputs changes.
-- The bank at 56% (bank-a0-route-7): hold met with 9.1 ps of margin at FF, and its
-  `signoff run` passes slack.
+- The bank at 56% (bank-a0-route-7): SIGNOFF PASS, with hold met with 9.1 ps of margin at
+  FF and setup with 21.9 ps at SS.
 - The sign-off configurations of B0 with their frozen tables and 4% goals, and the frozen
   check, which fails on a spoiled copy of the bank (`make frozen-b0-cases`).
 - The project's own checks, each seen to fail on a bad input.
