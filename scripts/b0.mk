@@ -46,3 +46,99 @@ frozen-b0-cases:
 	grep -q "^FAIL supply: VDD lost 1 and gained 0 of its" $(B0_CASES)/check_frozen.log
 	@grep -h "^FAIL" $(B0_CASES)/check_frozen.log
 	@echo "PASS frozen-b0-cases: every spoiled item failed with its own error"
+
+# B0 ECO stages
+# Each level starts from its routed A0 database, which stays as it is. The ECO repairs
+# hold and transitions on the extracted wires and routes the changed nets, then repairs
+# again what that route left over the limit. The final step fills and extracts. The top
+# is built on the B0 bank's views and GDS.
+BANK_B0 := $(BUILD)/vlsu_bank_b0
+TOP_B0 := $(BUILD)/vlsu_b0
+BANK_B0_SDC ?= constraints/vlsu_bank.b0.sdc
+TOP_B0_SDC ?= constraints/vlsu.b0.sdc
+BANK_SCAN_SDC ?= constraints/vlsu_bank.scan.sdc
+TOP_SCAN_SDC ?= constraints/vlsu.scan.sdc
+B0_LIBRARY := $(STAGE_LIBRARY) flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/b0.tcl
+BANK_B0_VIEWS := $(BANK_B0)/views/vlsu_bank.lef $(BANK_B0)/views/vlsu_bank_ss.lib $(BANK_B0)/views/vlsu_bank_ff.lib \
+	$(BANK_B0)/views/vlsu_bank_tt.lib
+
+# Environment of a level's B0 sessions: level directory, A0 database, mode constraints
+bank_b0_env = env BUILD_DIR=$(BANK_B0) START_ODB=$(BANK)/route/final.odb B0_SDC=$(BANK_B0_SDC)
+top_b0_env = env BUILD_DIR=$(TOP_B0) START_ODB=$(TOP)/route/final.odb B0_SDC=$(TOP_B0_SDC) BANK_DIR=$(BANK_B0)
+
+# One OpenROAD session of a B0 step, logged under the level's logs/
+b0_session = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+
+.PHONY: bank-b0 top-b0
+
+bank-b0: $(BANK_B0)/final/vlsu_bank.gds $(BANK_B0_VIEWS) $(BANK_B0)/reports/b0_func_SS.rpt \
+	  $(BANK_B0)/reports/b0_func_FF.rpt $(BANK_B0)/reports/b0_scan_SS.rpt $(BANK_B0)/reports/b0_scan_FF.rpt
+
+$(BANK_B0)/eco.odb: $(BANK)/route/final.odb \
+	  $(call stamps,flow/vlsu_bank/b0.tcl flow/vlsu_bank/setup.tcl $(B0_LIBRARY) $(BANK_SDC) $(BANK_B0_SDC))
+	$(call run,bank b0 extract,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=extract \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_extract.log)
+	$(call run,bank b0 repair,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=repair \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_repair.log)
+	$(call run,bank b0 recheck,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=recheck \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_recheck.log)
+	$(call run,bank b0 mend,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=mend \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_mend.log)
+
+$(BANK_B0)/route/final.odb $(BANK_B0)/route/final.def $(BANK_B0)/route/final.v $(BANK_B0)/route/final.spef &: $(BANK_B0)/eco.odb
+	$(call run,bank b0 final,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=final \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_final.log)
+
+$(BANK_B0)/reports/b0_func_%.rpt: $(BANK_B0)/route/final.spef
+	$(call run,bank b0 timing func $*,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=timing MODE=func CORNER=$* \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_timing_func_$*.log)
+
+$(BANK_B0)/reports/b0_scan_%.rpt: $(BANK_B0)/route/final.spef
+	$(call run,bank b0 timing scan $*,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SCAN_SDC) STEP=timing MODE=scan CORNER=$* \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_timing_scan_$*.log)
+
+$(BANK_B0)/final/vlsu_bank.gds: $(BANK_B0)/route/final.def $(call stamps,flow/vlsu_bank/final.tcl flow/lib/final.tcl)
+	$(call run,bank b0 gds,$(BANK_B0)) env BUILD_DIR=$(BANK_B0) SDC_FILE=$(BANK_SDC) \
+	  $(TCLSH) flow/vlsu_bank/final.tcl > $(BANK_B0)/logs/final.log 2>&1 \
+	  || (tail -20 $(BANK_B0)/logs/final.log; exit 1)
+
+# Abstract and timing views of the B0 bank, one corner a session, as for A0
+$(BANK_B0)/views/vlsu_bank.lef: $(BANK_B0)/route/final.odb $(call stamps,flow/lib/views.tcl)
+	$(call run,bank b0 views lef,$(BANK_B0)) env BUILD_DIR=$(BANK_B0) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=lef \
+	  $(call b0_session,flow/lib/views.tcl,$(BANK_B0)/logs/views_lef.log)
+
+$(BANK_B0)/views/vlsu_bank_%.lib: $(BANK_B0)/route/final.spef $(call stamps,flow/lib/views.tcl)
+	$(call run,bank b0 views $*,$(BANK_B0)) env BUILD_DIR=$(BANK_B0) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=$* \
+	  $(call b0_session,flow/lib/views.tcl,$(BANK_B0)/logs/views_$*.log)
+
+top-b0: $(TOP_B0)/final/vlsu.gds $(TOP_B0)/reports/b0_func_SS.rpt $(TOP_B0)/reports/b0_func_FF.rpt \
+	  $(TOP_B0)/reports/b0_scan_FF.rpt
+
+$(TOP_B0)/eco.odb: $(TOP)/route/final.odb $(BANK_B0_VIEWS) \
+	  $(call stamps,flow/vlsu/b0.tcl flow/vlsu/setup.tcl $(B0_LIBRARY) $(TOP_SDC) $(TOP_B0_SDC))
+	$(call run,top b0 extract,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=extract \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_extract.log)
+	$(call run,top b0 repair,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=repair \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_repair.log)
+	$(call run,top b0 recheck,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=recheck \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_recheck.log)
+	$(call run,top b0 mend,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=mend \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_mend.log)
+
+$(TOP_B0)/route/final.odb $(TOP_B0)/route/final.def $(TOP_B0)/route/final.v $(TOP_B0)/route/final.spef &: $(TOP_B0)/eco.odb
+	$(call run,top b0 final,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=final \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_final.log)
+
+$(TOP_B0)/reports/b0_func_%.rpt: $(TOP_B0)/route/final.spef
+	$(call run,top b0 timing func $*,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=timing MODE=func CORNER=$* \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_timing_func_$*.log)
+
+$(TOP_B0)/reports/b0_scan_%.rpt: $(TOP_B0)/route/final.spef
+	$(call run,top b0 timing scan $*,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SCAN_SDC) STEP=timing MODE=scan CORNER=$* \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_timing_scan_$*.log)
+
+# The B0 bank's GDS is merged into the top's
+$(TOP_B0)/final/vlsu.gds: $(TOP_B0)/route/final.def $(BANK_B0)/final/vlsu_bank.gds $(call stamps,flow/vlsu/final.tcl flow/lib/final.tcl)
+	$(call run,top b0 gds,$(TOP_B0)) env BUILD_DIR=$(TOP_B0) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK_B0) \
+	  $(TCLSH) flow/vlsu/final.tcl > $(TOP_B0)/logs/final.log 2>&1 \
+	  || (tail -20 $(TOP_B0)/logs/final.log; exit 1)

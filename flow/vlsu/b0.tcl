@@ -1,0 +1,44 @@
+# vlsu revision B0 on the routed A0 top, with the B0 bank's views
+
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/lib/cts.tcl
+source flow/lib/route.tcl
+source flow/lib/eco.tcl
+source flow/lib/hold_eco.tcl
+source flow/vlsu/setup.tcl
+
+# Transition repair aims at 108 ps, since the new nets are timed on
+# placement estimates until they are routed and extracted.
+set b0_max_transition_ps 120
+set b0_slew_margin 10
+
+# Wire resistance (kohm/um) and capacitance (fF/um) on which transition repair
+# plans its buffers, as in the bank, whose long nets had 1.5 to 2.3 times
+# the estimate's resistance once routed and up to twice its capacitance,
+# against the kit's 0.0323 and 0.173.
+set b0_signal_wire_rc {0.065 0.26}
+
+# A second repair on the routed and extracted ECO takes the nets that its
+# route left above 95% of the limit.
+set b0_mend_slew_margin 5
+
+# A delay cell costs about three times its FF delay at SS, and the repair
+# session, which loads both corners, reads the top's setup at SS about 16 ps
+# better than sign-off does. Each cell therefore goes only where its loads
+# keep 130 ps of setup slack. The input ports' own nets take no cell, since
+# they often feed setup-critical logic as well.
+set b0_hold_keeps_input_ports 1
+set b0_hold_margin_ps 4
+set b0_hold_setup_margin_ps 130
+
+# Two free sites each side of a new or resized cell keep the old cells' pin
+# access as it was, so that no untouched pin loses its access point.
+set b0_padding_sites 2
+
+# Routing rounds of the changed nets, and the router's iterations in each
+set b0_route_rounds 3
+set b0_route_iterations 10
+
+source flow/lib/b0.tcl
