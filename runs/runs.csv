@@ -54,4 +54,5 @@ bank-a0-route-7,vlsu_bank,clock tree,7.7,0.0,0.6,,,6740,55.3,41843
 bank-a0-route-7,vlsu_bank,global route (after balancing and repair),21.1,0.0,17.7,0,,7019,57.1,44552
 bank-a0-route-7,vlsu_bank,ECO by threshold swaps and final (extracted),11.8,0.0,9.1,0,0,7019,57.1,44552
 bank-a0-route-7,vlsu_bank,sign-off of the rebuild (SIGNOFF PASS),21.9,0.0,9.1,0,0,7019,57.1,44552
+bank-a0-route-8,vlsu_bank,BUFx2 hold with 14 ps margin (extracted; scratch build),22.2,0.0,3.1,0,0,6882,56.2,44897
 top-a0-route-3,vlsu,ECO stage with delay cells on the routed database (extracted; scratch copy),19.5,0.0,4.0,0,0,9710,79.1,61499
