@@ -208,7 +208,7 @@ $(TOP)/route/final.odb: $(TOP)/eco.odb $(call stamps,flow/lib/hold_eco.tcl)
 	  || (tail -20 $(TOP)/logs/route_final.log; exit 1)
 
 # The bank's GDS is merged into the top's
-$(TOP)/final/vlsu.gds: $(TOP)/route/final.odb $(BANK)/final/vlsu_bank.gds $(call stamps,flow/vlsu/final.tcl flow/lib/final.tcl)
+$(TOP)/final/vlsu.gds: $(TOP)/route/final.odb $(BANK)/final/vlsu_bank.gds $(call stamps,flow/vlsu/final.tcl flow/lib/final.tcl flow/lib/merge_blocks.py)
 	$(call run,top gds,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
 	  $(TCLSH) flow/vlsu/final.tcl > $(TOP)/logs/final.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/final.log; exit 1)

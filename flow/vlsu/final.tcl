@@ -6,5 +6,8 @@ source flow/lib/final.tcl
 source flow/vlsu/setup.tcl
 
 set lefs [list $tech_lef {*}[cell_lefs $vts] {*}$macro_lefs]
-set layouts [list {*}[cell_gds $vts] $bank_dir/final/$bank.gds]
-stream_gds $design $build_dir/route/final.def $lefs $layouts "$sram.*" $build_dir/final/$design.gds
+stream_gds $design $build_dir/route/final.def $lefs [cell_gds $vts] "$sram.*|$bank\$" $build_dir/final/$design.gds
+
+# The bank's layout, its standard cells shared with the top's
+exec klayout -zz -rd gds=[file normalize $build_dir/final/$design.gds] \
+  -rd blocks=[file normalize $bank_dir/final/$bank.gds] -r flow/lib/merge_blocks.py >@ stdout 2>@ stderr
