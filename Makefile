@@ -239,3 +239,4 @@ include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/b0.mk
 include scripts/pictures.mk
+include scripts/handoff.mk
