@@ -29,9 +29,14 @@ own_checks_top = $(call run_check,env BLOCK=vlsu ODB=$(TOP_ODB) $(OPENROAD) -no_
 	  for corner in $(FLAT_CORNERS); do \
 	    $(call run_check,env MODE=$$mode CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) BANK_VIEWS=$(BANK_VIEWS) CLOCKS=$(FLAT_CLOCKS) OUT=$(CHECKS)/flat_timing THREADS=$(THREADS) $(STA) -no_splash -exit scripts/flat_timing.tcl,$(CHECKS)/flat_timing/$$mode.$$corner.log,flat_timing $$mode $$corner); \
 	  done; \
-	done
+	done; \
+	$(ir_banks)
 
-.PHONY: signoff own-checks-bank own-checks-top flat-views
+# Static drop of the top with each bank's current along its supply pins, from the sign-off's
+# instance power and the bank's own power figure
+ir_banks = $(call run_check,env ODB=$(TOP_ODB) SIGNOFF=$(BUILD)/signoff OUT=$(CHECKS)/ir_banks $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/ir_banks.tcl,$(CHECKS)/ir_banks/ir_banks.log,ir_banks)
+
+.PHONY: signoff own-checks-bank own-checks-top flat-views ir-banks
 
 # The levels are rebuilt to GDS and views first
 signoff: bank-final bank-views top-final
@@ -50,6 +55,11 @@ own-checks-bank:
 own-checks-top:
 	@status=0; \
 	$(own_checks_top); \
+	exit $$status
+
+ir-banks:
+	@status=0; \
+	$(ir_banks); \
 	exit $$status
 
 flat-views:
@@ -83,3 +93,17 @@ own-checks-cases:
 	grep -q "^FAIL flat_timing func SS: read_verilog: .* syntax error" $(OWN_CASES)/flat_timing_short_netlist.log
 	@grep -h "^FAIL" $(OWN_CASES)/*.log
 	@echo "PASS own-checks-cases: every bad case failed with its own verdict"
+
+# The top with its M7-to-M8 vias over bank 0 removed, and a sign-off folder that does not exist
+.PHONY: ir-banks-cases
+ir-banks-cases:
+	mkdir -p $(OWN_CASES)
+	env ODB=$(TOP_ODB) OUT=$(OWN_CASES)/vlsu_ir.odb $(OPENROAD) -no_init -exit tests/cases/spoil_ir_banks.tcl > $(OWN_CASES)/spoil_ir_banks.log 2>&1
+	! env ODB=$(OWN_CASES)/vlsu_ir.odb SIGNOFF=$(BUILD)/signoff OUT=$(OWN_CASES)/ir_banks \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/ir_banks.tcl > $(OWN_CASES)/ir_banks.log 2>&1
+	grep -c -E "^FAIL ir_banks (VDD|VSS): worst .* at u_bank0 (VDD|VSS) pin" $(OWN_CASES)/ir_banks.log | grep -qx 2
+	! env ODB=$(TOP_ODB) SIGNOFF=$(OWN_CASES)/no_signoff OUT=$(OWN_CASES)/ir_banks \
+	  $(OPENROAD) -no_init -exit scripts/ir_banks.tcl > $(OWN_CASES)/ir_banks_no_signoff.log 2>&1
+	grep -q "^FAIL ir_banks: .*/no_signoff/vlsu_bank/report.json does not exist" $(OWN_CASES)/ir_banks_no_signoff.log
+	@grep -h "^FAIL ir_banks" $(OWN_CASES)/ir_banks.log $(OWN_CASES)/ir_banks_no_signoff.log
+	@echo "PASS ir-banks-cases: both bad cases failed with their own verdicts"
