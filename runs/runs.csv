@@ -56,3 +56,8 @@ bank-a0-route-7,vlsu_bank,ECO by threshold swaps and final (extracted),11.8,0.0,
 bank-a0-route-7,vlsu_bank,sign-off of the rebuild (SIGNOFF PASS),21.9,0.0,9.1,0,0,7019,57.1,44552
 bank-a0-route-8,vlsu_bank,BUFx2 hold with 14 ps margin (extracted; scratch build),22.2,0.0,3.1,0,0,6882,56.2,44897
 top-a0-route-3,vlsu,ECO stage with delay cells on the routed database (extracted; scratch copy),19.5,0.0,4.0,0,0,9710,79.1,61499
+top-a0-route-4,vlsu,place,-108.8,-110.6,-9.3,,,8661,78.1,52713
+top-a0-route-4,vlsu,clock tree,-61.8,-763.8,-1.4,,,10055,79.5,63323
+top-a0-route-4,vlsu,global route (after repair),0.0,0.0,10.0,0,,10236,79.7,64720
+top-a0-route-4,vlsu,ECO and final (extracted),0.0,0.0,6.3,0,0,10236,79.7,64720
+top-a0-route-4,vlsu,sign-off (SIGNOFF OPEN: ir),0.0,0.0,6.3,0,0,10236,79.7,64720
