@@ -10,92 +10,83 @@ order to the register file, eight elements a cycle. The block is built in ASAP7 
 at SS, 0.63 V, 100 C, as two levels: the bank partition `vlsu_bank`, hardened once and
 placed four times, and the top `vlsu`.
 
-<img src="runs/top-a0-route-3.png" alt="Routed top with its four banks" width="150">
+The design is **not signed off**. The bank is: run bank-a0-route-7, rebuilt by make from
+commit 15ece85, gives SIGNOFF PASS. The top of run top-a0-route-4, built on that bank from
+commit 15ece85 with its GDS merged by the step of commit c1ac2ca, passes every sign-off check
+but the static IR drop, which the command reports at one node of each bank copy and which
+stays on the pending list as a fault of the analysis. The own checks miss the skew across the
+hierarchy at SS (117.1 ps against 100 ps) and the hold-cell area of both levels. Revision B0
+is made by an ECO script on the routed A0 databases; the bank's B0 misses one clock-pin
+transition that only A0's tree can mend. Each miss is listed in `signoff/pending`.
 
-The design is **not signed off**. The full RTL passes its bench at both levels. Both levels
-are built by make from their RTL to a routed database and GDS. The bank is signed off: run
-bank-a0-route-7, rebuilt from commit 15ece85, gives SIGNOFF PASS in its whole `signoff run`,
-and its own level check misses only the hold-cell area (8.18% against 8%). The latest routed
-top is run top-a0-route-3 (above), on the earlier bank of bank-a0-route-5 and the flow of
-commit b00fe95. Its `signoff run` failed hold, transition, clocks, IR drop, the netlist
-comparisons and the levels check. Since then the top's flow has a new clock tree, a stronger
-grid at the reorder SRAMs, an ECO stage with delay cells and an RTL scan order that the
-netlist comparisons accept, and the top is being rebuilt on bank-a0-route-7. Each miss is
-listed in `signoff/pending`.
+<img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
 ## Targets and results
 
-Figures come from the runs named, whose records in `runs/` give the details:
-bank-a0-route-7 from the flow of commit 8b09e1d, and top-a0-route-3 from the flow of commit
-b00fe95 on bank-a0-route-5's views. Bench, coverage and mutant figures come from the top's test
-run of commit f88b681 and from the bank's sign-off run of bank-a0-route-7. Figures that rest on the typical-only SRAM model are estimates.
+Figures come from the runs named, whose records in `runs/` give the details, and from the
+commits named there. A0 is bank-a0-route-7 and top-a0-route-4, and B0 is bank-b0-eco-1. Figures that rest on the typical-only SRAM model are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Bank setup at SS, routed | WNS 0 | +11.8 ps (estimate) | bank-a0-route-7 |
-| Bank hold at FF, routed | 0, and 6 ps of margin | +9.1 ps (estimate) | bank-a0-route-7 |
-| Top setup at SS, routed | WNS 0 | +1.6 ps in `signoff run` (estimate); +19.5 ps after the new ECO stage on a copy | top-a0-route-3 |
-| Top hold at FF, routed | 0 | -11.8 ps on 127 endpoints; +4.0 ps after the new ECO stage on a copy | top-a0-route-3 |
-| Flat timing across the hierarchy, func | setup and hold 0 | setup +16.1 ps at SS, hold -11.2 ps at FF | top-a0-route-3 on bank-a0-route-6 |
-| Transition on signal nets | at most 160 ps | bank: none over; top: 181 ps at SS on six pins | `signoff run` of both |
-| Skew across the hierarchy | at most 100 ps | 134.0 ps at SS, 107.0 ps at FF | top-a0-route-3 on bank-a0-route-6 |
-| Bank register spread | at most 50 ps | 76.0 ps at SS (266.7 to 342.7 ps), 63.0 ps at FF; 51 ps without one late leaf | bank-a0-route-7 |
-| Bank cells | 26,000 first estimate | 34,763 at synthesis, 44,552 routed (ENTRIES 24) | bank-a0-route-7 |
-| Top cells | 19,000 first estimate | 44,991 at synthesis, 61,371 routed | top-a0-route-3 |
-| Bank utilization | 56% within 2 points | 57.1% routed | bank-a0-route-7 |
-| Bank outline | die at most 17,200 um2 | 130.0 x 129.6 um, 16,852 um2 | bank-a0-route-7 |
-| Top outline | die at most 106,000 um2 | 188.4 x 548.6 um, 103,337 um2, in the top's floorplan on bank-a0-route-7 | make top-floorplan |
-| Channels between banks | at most 10 um | 8.64 um | make top-floorplan |
-| SLVT share | at most 28% of cells a level | 1.4% bank, 0.6% top | bank-a0-route-7, top-a0-route-3 |
-| Hold-cell area | under 8% of cell area | 8.18% bank, 7.0% top | bank-a0-route-7, top-a0-route-3 |
-| IR drop | 3% in all, 1% bank and 2% top | bank passes its 1%; top 3.15% on VDD in top-a0-route-3, 1.34% with the new grid on the same database (estimates) | `signoff run` of both |
-| DRC, LVS, routing | clean | pass at both levels (the top's DRC on 206 of its 1,026 windows, as the command draws them) | `signoff run` of both |
-| 64-element gather issue | 16 cycles | 16 | bench, workload run |
-| Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | bench, workload run |
-| 64-element retire | 8 cycles | 8 | bench, workload run |
-| One-line byte gather | at most 32 cycles | 27 | bench, one_line_gather run |
-| Line and branch coverage | 90% each | pass at both levels | signoff coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels | signoff mutants |
-| Scan shift through every chain | passes | passes on the routed bank of bank-a0-route-7 (8 chains, 7,650 flops) and on a placed top with the new scan order, in a scratch build (8 chains, 43,272 flops) | make scan-sim-bank, make scan-sim-top |
-| Control outputs known after reset (four-state) | none unknown | none at either level | make checks-sim, synthesized netlists |
-| B0 changed cells | at most 4% | estimate on the A0 databases: 208 of 44,304 bank cells, 991 of 61,371 top cells | B0 readiness, specification |
+| Bank setup at SS, routed | WNS 0 | +21.9 ps (estimate) | +23.8 ps (estimate) |
+| Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +9.1 ps (estimate) | +3.8 ps with 10 ps uncertainty (estimate) |
+| Top setup at SS, routed | WNS 0 | 0.0 ps, at the lock-up latch of chain 7, which borrows | not run yet |
+| Top hold at FF, routed | 0 | +6.3 ps | not run yet |
+| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +6.3 ps | not run |
+| Skew across the hierarchy | at most 100 ps | 117.1 ps at SS, 82.3 ps at FF | not run |
+| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: one clock pin at 126.6 ps; top: not run yet |
+| Clock pins at TT, port-register spread | 60 ps, the port budget | pass at both levels | as A0 (tree frozen) |
+| Bank register spread | at most 50 ps | 76.0 ps at SS (266.7 to 342.7 ps) | as A0 |
+| Bank cells | 26,000 first estimate | 34,755 at synthesis, 44,552 routed (ENTRIES 24) | 45,100 |
+| Top cells | 19,000 first estimate | 45,073 at synthesis, 64,720 routed | not run yet |
+| Bank utilization | 56% within 2 points | 57.1% routed | 57.4% |
+| Bank outline | die at most 17,200 um2 | 130.0 x 129.6 um, 16,852 um2 | as A0 |
+| Top outline | die at most 106,000 um2 | 188.4 x 548.6 um, 103,337 um2 | as A0 |
+| Channels between banks | at most 10 um | 8.64 um | as A0 |
+| SLVT share | at most 28% of cells a level | 1.4% bank, 0.4% top | 2.1% bank, not run yet |
+| Hold-cell area | under 8% of cell area | 8.18% bank, 8.46% top | 8.13% bank, not run yet |
+| Changed cells | at most 4% | | bank 847 of 44,552 (1.9%), top not run yet |
+| IR drop | 1% bank, 2% top, 3% in all | bank 0.74%; top 3.43% at the bank copies as the command draws them, 1.25% with each bank's current along its pins (own check), 1.35% at the reorder SRAMs | bank 0.73%; top not run yet |
+| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, frozen items unchanged |
+| 64-element gather issue | 16 cycles | 16 | same RTL |
+| Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
+| 64-element retire | 8 cycles | 8 | same RTL |
+| One-line byte gather | at most 32 cycles | 27 | same RTL |
+| Line and branch coverage, mutants | 90% each; 26 of 30 and 14 of 20 | pass at both levels | bank: pass |
+| Scan shift through every chain | passes | passes on both routed levels (top: 8 chains, 43,272 flops, 3,879 to 5,631 a chain) | not run |
+| Control outputs known after reset (four-state) | none unknown | none at either level | same RTL |
 
 ## Status
 
 Closed:
 - The specification, interface, integration notes and the design review table in `doc/`.
-  The specification gives the measured size and where the cells go, the outlines at RTL
-  freeze, the skew budget split between the levels, and the B0 stepping.
-- Two Murphi models (`make model`): the cache port with a shared reset, and the bank's
-  compare-and-allocate pipeline.
-- The full RTL of both levels, with the 40 SRAMs, clock gates and reset synchronizers
-  behind wrappers, and a reference model. ENTRIES is 24.
+- Two Murphi models (`make model`), the full RTL of both levels with its 40 SRAMs, and a
+  reference model. ENTRIES is 24.
 - The self-checking bench, coverage and mutants at both levels, in CI.
-- Constraints by mode (func, scan) for both levels, and B0's constraints read after them.
-- The whole flow in make for both levels, from synthesis to GDS and the bank's views. Make
-  reruns a stage only when the content of its inputs changes.
-- The bank at 56% (bank-a0-route-7): SIGNOFF PASS, with hold met with 9.1 ps of margin at
-  FF and setup with 21.9 ps at SS.
-- The sign-off configurations of B0 with their frozen tables and 4% goals, and the frozen
-  check, which fails on a spoiled copy of the bank (`make frozen-b0-cases`).
+- Constraints by mode (func, scan) for both levels, and B0's read after them.
+- The whole flow in make for both levels from synthesis to GDS and the bank's views, and the
+  bank's B0 ECO (`make bank-b0`). Make reruns a stage only when its inputs' content changes.
+- The bank: SIGNOFF PASS (bank-a0-route-7).
+- At the top: setup, hold, transition, clock pins and port skew, equivalence, RTL names,
+  DRC, LVS and the levels check (top-a0-route-4).
+- Placement pictures of both levels with units and macros marked (`make pictures`).
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
-- The top on bank-a0-route-7 with the new flow: its clock tree (the top's registers spread
-  48.5 ps at SS in a trial on the earlier placement), the grid at the reorder SRAMs, the
-  ECO stage, the transition cap on long wires and the netlist comparisons (rtl and equiv
-  pass on a placed top in a scratch build). Until it is routed and signed off, the top's
-  figures above are those of top-a0-route-3.
-- The bank's register spread, 76 ps against its 50 ps. The balancing step takes only gated
-  branches, and one leaf of 30 free registers at the east edge arrives 25 ps after the
-  rest.
-- The bank's hold cells, 8.18% of its cell area. The delay cells that serve the top cost
-  area in the bank, whose misses are short.
-- Transition on six pins of the top, which the new cap on unbuffered wires (90 um) answers
-  in the flow, not yet measured after routing.
-- The B0 ECO scripts of both levels and their sign-off, the hand-off set and release 1.0.
-- Mutant survivors: the top's draw leaves a line-store return hit of bank_sdata (extra SRAM
-  reads that no output uses).
+- Static IR drop at the top, as the command draws each bank's current at one node (pending,
+  'tool:'). An own analysis with the bank's current spread along its pins stands in.
+- Skew across the hierarchy at SS, 117.1 ps. The clock stage aligned the bank pins on
+  estimated wires, and extraction left their means 16 ps early to 25 ps late.
+- Hold cells over 8% at both levels (8.18% and 8.46%). bank-a0-route-8 shows BUFx2 at
+  6.37%, with a larger margin still needed.
+- The bank's register spread (76 ps against its 50 ps) and its one clock pin over B0's
+  120 ps, both from one late leaf at the east edge.
+- B0 at the top (`make top-b0`), and B0's sign-off at both levels: the bank's fails only on
+  its one frozen clock pin (bank-b0-eco-1).
+- The hand-off sets are written in make (`make handoff-a0`, `make handoff-b0`), but only the
+  bank's timing sessions have run. Release 1.0 has not been made.
+- Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
+  that no output uses).
 
 ## RTL freeze
 
@@ -124,8 +115,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `make checks-sim` | the scan-shift simulation of every chain and the four-state simulation, at both levels |
 | `make own-checks-bank`, `make own-checks-top` | utilization, outline, channels, SLVT share and hold-buffer area, and at the top flat timing and skew across the hierarchy |
 | `make signoff` | both levels built to GDS and views, `signoff run` on each, then the own checks |
-| `make checks-cases`, `make own-checks-cases`, `make frozen-b0-cases` | the bad inputs on which each own check must fail |
+| `make checks-cases`, `make own-checks-cases`, `make frozen-b0-cases`, `make ir-banks-cases` | the bad inputs on which each own check must fail |
+| `make bank-b0`, `make top-b0` | revision B0 of each level by ECO on a copy of its routed A0 database, to GDS, timing reports and (bank) views |
 | `make signoff-b0`, `make frozen-b0` | `signoff run` of both B0 configurations with the level and frozen checks, once the B0 databases exist |
+| `make handoff-a0`, `make handoff-b0` | each revision's hand-off set in `build/handoff`, with a checksum manifest |
+| `make ir-banks` | the top's static drop with each bank's current along its pins (part of `make own-checks-top`) |
+| `make pictures` | the placement pictures of both levels in `runs/` (needs the klayout Python module of the system's klayout package) |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
