@@ -384,8 +384,7 @@ a load has no parasitics. Each report starts with its WNS, TNS and failing endpo
 lists the 20 worst endpoints and the three worst paths of each clock. The B0 reports come
 from the B0 flow's own timing step, one corner a session, and give setup and hold at each
 corner. The table gives the worst slack of each level's own sign-off run, in which the top
-is timed on the bank's Liberty views (runs bank-a0-route-7, top-a0-route-4, bank-b0-eco-1
-and top-b0-eco-1). The top's setup figure of 0 ps is the lock-up latch of chain 7, which
+is timed on the bank's Liberty views (runs bank-a0-route-7, top-a0-route-4 and bank-b0-eco-1). The top's setup figure of 0 ps is the lock-up latch of chain 7, which
 borrows.
 
 .. list-table::
@@ -408,15 +407,15 @@ borrows.
      - +4,322.1 ps
      - +6.3 ps
    * - vlsu_bank B0
-     - FIGURE-PENDING ps
-     - FIGURE-PENDING ps
-     - FIGURE-PENDING ps
-     - FIGURE-PENDING ps
+     - +23.8 ps
+     - +3.8 ps
+     - +3,137.7 ps
+     - +3.8 ps
    * - vlsu B0
-     - FIGURE-PENDING ps
-     - FIGURE-PENDING ps
-     - FIGURE-PENDING ps
-     - FIGURE-PENDING ps
+     - not run
+     - not run
+     - not run
+     - not run
 
 Revisions A0 and B0
 -------------------
@@ -452,8 +451,8 @@ floorplan and power connection do not change, and B0's files replace A0's one fo
        power grid
    * - changed cells at each level
      - 
-     - at most 4% (1,782 in the bank and TOP-GOAL at the top), measured 847 in the bank
-       and TOP-CHANGED at the top
+     - at most 4% (1,782 in the bank and 2,588 at the top), measured 847 in the bank,
+       and not yet at the top
    * - setup at SS and SLVT share
      - WNS at least 0, SLVT at most 28%
      - the same
