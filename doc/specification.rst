@@ -1039,11 +1039,11 @@ resized (a threshold swap counts as resized) or moved. Removed cells are not exp
 Level        Counted cells of the routed A0 database                      Cells    4%
 ============ ============================================================ ======== ========
 vlsu_bank    7,650 scan flops, 131 clock gates, 8 tie cells, 36,763 other  44,552   1,782
-vlsu         12,676 flops, 1 latch, 92 clock gates, 539 tie cells,         61,371   2,454
-             48,063 other
+vlsu         12,676 flops, 1 latch, 198 clock gates, 539 tie cells,        64,720   2,588
+             51,306 other
 ============ ============================================================ ======== ========
 
-The counts are from runs bank-a0-route-7 and top-a0-route-3, and they are recomputed when
+The counts are from runs bank-a0-route-7 and top-a0-route-4, and they are recomputed when
 A0 is rebuilt. The sign-off goal adds the figures cells_added, cells_resized and
 cells_moved of the frozen check and holds the sum to the 4% figure.
 

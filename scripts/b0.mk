@@ -138,7 +138,8 @@ $(TOP_B0)/reports/b0_scan_%.rpt: $(TOP_B0)/route/final.spef
 	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_timing_scan_$*.log)
 
 # The B0 bank's GDS is merged into the top's
-$(TOP_B0)/final/vlsu.gds: $(TOP_B0)/route/final.def $(BANK_B0)/final/vlsu_bank.gds $(call stamps,flow/vlsu/final.tcl flow/lib/final.tcl)
+$(TOP_B0)/final/vlsu.gds: $(TOP_B0)/route/final.def $(BANK_B0)/final/vlsu_bank.gds \
+	  $(call stamps,flow/vlsu/final.tcl flow/lib/final.tcl flow/lib/merge_blocks.py)
 	$(call run,top b0 gds,$(TOP_B0)) env BUILD_DIR=$(TOP_B0) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK_B0) \
 	  $(TCLSH) flow/vlsu/final.tcl > $(TOP_B0)/logs/final.log 2>&1 \
 	  || (tail -20 $(TOP_B0)/logs/final.log; exit 1)

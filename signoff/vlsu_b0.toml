@@ -113,10 +113,10 @@ start = "build/vlsu/route/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# The routed A0 top of run top-a0-route-3 holds 61,371 standard cells with signal pins
-# (12,676 flops and one latch, 92 clock gates, 539 tie cells and 48,063 others). Fillers,
-# taps, the eight SRAMs and the four bank copies are not counted. 4% of 61,371 is 2,454.
+# The routed A0 top of run top-a0-route-4 holds 64,720 standard cells with signal pins
+# (12,676 flops and one latch, 198 clock gates, 539 tie cells and 51,306 others). Fillers,
+# taps, the eight SRAMs and the four bank copies are not counted. 4% of 64,720 is 2,588.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 2454
+max = 2588
