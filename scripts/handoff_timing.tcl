@@ -30,7 +30,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 
 # Timing that rests on estimated wires is no hand-off figure. Cell outputs
-# without a load have no wire to extract and are left out.
+# and input ports without a load have no wire to extract and are left out.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found \d+ unannotated drivers} $annotation]} {
   error "report_parasitic_annotation gave no count: $annotation"
@@ -38,11 +38,17 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]} {
 set unannotated {}
 foreach {-> name} [regexp -all -inline -line {^\s+(\S+)\s*$} $annotation] {
   set driver [get_pins -quiet $name]
-  if {![llength $driver]} {
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
     lappend unannotated $name
     continue
   }
-  set net [get_nets -quiet -of_objects $driver]
+  if {![llength $net]} {
+    continue
+  }
   if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
     lappend unannotated $name
