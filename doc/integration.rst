@@ -141,10 +141,10 @@ rising edges of clk, and either set of alternate edges will do. The block declar
 clocks on their ports with no offset between them and times them as synchronous clocks, so
 configuration and status cross between them without synchronizers. Any offset that the
 chip puts between an edge of axi_clk and the matching edge of clk at the two ports comes
-out of the slack of the paths between the domains. Their own slack has not been reported
-apart from the rest of the functional mode, whose worst setup slack at SS is 0 ps at the
-scan lock-up latch and whose worst hold slack at FF is +6.3 ps (run top-a0-route-4), so the
-chip should treat the two clocks as skew-balanced at its ports.
+out of the slack of the paths between the domains. The paths that axi_clk captures, from
+either clock, have +373.3 ps of setup slack at SS and +11.7 ps of hold slack at FF, and
+those that clk captures +27.8 ps and +6.3 ps past the lock-up latch, whose 0 ps is borrowed
+time (hand-off timing reports of run top-a0-route-4).
 
 The AXI4-Lite master must launch and capture on axi_clk, or on clk at the edges where
 axi_clk rises. In the scan mode clk and axi_clk both run at 10 ns, in phase, so the chip's

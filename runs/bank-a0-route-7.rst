@@ -148,3 +148,17 @@ It recorded setup slack of +21.9 ps at SS and hold slack of +9.1 ps at FF,
 applicable are those given above. The own level check, the scan-shift
 simulation of the routed database and the four-state simulation gave the
 same verdicts as before, with hold cells at 8.18% the one miss.
+
+Hand-off timing
+---------------
+
+`make handoff-a0` (commit 0277d65) timed the bank in one session a mode and
+corner on its final database and SPEF::
+
+    vlsu_bank func SS setup: wns 21.9 ps, tns 0.0 ps, 0 of 16960 endpoints failing
+    vlsu_bank func FF hold: wns 9.1 ps, tns 0.0 ps, 0 of 16960 endpoints failing
+    vlsu_bank scan SS setup: wns 3135.4 ps, tns 0.0 ps, 0 of 16960 endpoints failing
+    vlsu_bank scan FF hold: wns 14.9 ps, tns 0.0 ps, 0 of 16960 endpoints failing
+
+In the scan mode at FF the sign-off run reads +9.1 ps, at the input hold of
+an SRAM's write address, where these sessions read 14.9 ps.

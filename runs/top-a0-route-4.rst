@@ -152,3 +152,24 @@ Open
 * Hold cells at 8.46%, from the clock stage's repair on the sequencer's
   inputs with HB4xp67.
 * The static drop as the command draws it (pending, 'tool:').
+
+Hand-off timing
+---------------
+
+`make handoff-a0` (commit 0277d65) timed each level in one session a mode
+and corner on the final database and its SPEF, and collected 25 files into
+build/handoff/a0. The top's reports, on the bank's Liberty views, begin::
+
+    vlsu func SS setup: wns 0.0 ps, tns 0.0 ps, 0 of 29341 endpoints failing
+    vlsu func FF hold: wns 6.3 ps, tns 0.0 ps, 0 of 29341 endpoints failing
+    vlsu scan SS setup: wns 4322.1 ps, tns 0.0 ps, 0 of 29341 endpoints failing
+    vlsu scan FF hold: wns 6.3 ps, tns 0.0 ps, 0 of 29341 endpoints failing
+    scan_lockup_clk/D (DLLx1_ASAP7_75t_L) 1175.14 1175.14    0.00 (MET)
+    clock_gate_copy_64/ENA (ICGx1_ASAP7_75t_R) 1477.86 1450.08   27.78 (MET)
+    u_csr.clear_status_q[2]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L) 2746.72 2373.40  373.32 (MET)
+    u_csr.rdata_q[3]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L)  382.26  393.93   11.66 (MET)
+
+The last two lines are the worst setup and hold of the paths that axi_clk
+captures. The first top session stopped on the 29 unread s_axi_wdata inputs,
+which drive nothing and so have no extracted wire. Such ports are now left
+out of the session's annotation check.
