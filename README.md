@@ -30,7 +30,7 @@ commits named there. A0 is bank-a0-route-7 and top-a0-route-4, and B0 is bank-b0
 |---|---|---|---|
 | Bank setup at SS, routed | WNS 0 | +21.9 ps (estimate) | +23.8 ps (estimate) |
 | Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +9.1 ps (estimate) | +3.8 ps with 10 ps uncertainty (estimate) |
-| Top setup at SS, routed | WNS 0 | 0.0 ps, at the lock-up latch of chain 7, which borrows | not run yet |
+| Top setup at SS, routed | WNS 0 | 0.0 ps at the lock-up latch of chain 7, which borrows; +27.8 ps past it | not run yet |
 | Top hold at FF, routed | 0 | +6.3 ps | not run yet |
 | Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +6.3 ps | not run |
 | Skew across the hierarchy | at most 100 ps | 117.1 ps at SS, 82.3 ps at FF | not run |
@@ -83,8 +83,8 @@ Open:
   120 ps, both from one late leaf at the east edge.
 - B0 at the top (`make top-b0`), and B0's sign-off at both levels: the bank's fails only on
   its one frozen clock pin (bank-b0-eco-1).
-- The hand-off sets are written in make (`make handoff-a0`, `make handoff-b0`), but only the
-  bank's timing sessions have run. Release 1.0 has not been made.
+- The hand-off set of B0 (`make handoff-b0`) waits for the top's B0. A0's set is built by
+  `make handoff-a0` (commit 0277d65). Release 1.0 has not been made.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
