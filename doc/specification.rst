@@ -1004,7 +1004,9 @@ vlsu_b0 include their own locked limits and read both files.
 The transition limit is set on the whole design, as in A0, so it binds the clock nets as
 well. B0 cannot change the clock tree, so A0 must build its trees with every clock-net
 transition under 120 ps at SS. On the routed top of run top-a0-route-3, 16 clock-net pins
-are over that (up to 158 ps at the inputs of the leaf buffers), and the bank has none.
+were over that (up to 158 ps at the inputs of the leaf buffers). In the routed bank of run
+bank-a0-route-7 one is, the input of the east-edge leaf buffer clkbuf_leaf_29_clk_regs at
+124.7 ps, so B0 of that bank cannot pass its transition limit.
 
 Rules of the change
 ~~~~~~~~~~~~~~~~~~~
