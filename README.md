@@ -10,21 +10,23 @@ order to the register file, eight elements a cycle. The block is built in ASAP7 
 at SS, 0.63 V, 100 C, as two levels: the bank partition `vlsu_bank`, hardened once and
 placed four times, and the top `vlsu`.
 
-The design is **not signed off**. The bank is: run bank-a0-route-7, rebuilt by make from
-commit 15ece85, gives SIGNOFF PASS. The top of run top-a0-route-4, built on that bank from
-commit 15ece85 with its GDS merged by the step of commit c1ac2ca, passes every sign-off check
-but the static IR drop, which the command reports at one node of each bank copy and which
-stays on the pending list as a fault of the analysis. The own checks miss the skew across the
-hierarchy at SS (117.1 ps against 100 ps) and the hold-cell area of both levels. Revision B0
-is made by an ECO script on the routed A0 databases; the bank's B0 misses one clock-pin
-transition that only A0's tree can mend. Each miss is listed in `signoff/pending`.
+The design is **not signed off**. The bank is signed off: run bank-a0-route-7, rebuilt by
+make from commit 15ece85, gives SIGNOFF PASS. The top of run top-a0-route-4 was built on that
+bank from the same commit, with its GDS merged by the step of commit c1ac2ca. It passes every
+sign-off check but the static IR drop, which the command reports at one node of each bank
+copy and which stays on the pending list as a fault of the analysis. The own checks miss the
+skew across the hierarchy at SS (117.1 ps against 100 ps) and the hold-cell area of both
+levels. Revision B0 is made by an ECO script on the routed A0 databases. The bank's B0 misses
+one clock-pin transition that only A0's tree can mend, and the top's B0 has not been run to
+the end. Each miss is listed in `signoff/pending`.
 
 <img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
 ## Targets and results
 
 Figures come from the runs named, whose records in `runs/` give the details, and from the
-commits named there. A0 is bank-a0-route-7 and top-a0-route-4, and B0 is bank-b0-eco-1. Figures that rest on the typical-only SRAM model are estimates.
+commits named there. A0 is bank-a0-route-7 and top-a0-route-4, and B0 is bank-b0-eco-1.
+Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
