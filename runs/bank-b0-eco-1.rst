@@ -90,3 +90,8 @@ Open
 * Hold cells at 8.13%, from A0.
 * Hold at FF is met by 3.8 ps, less than the 4 to 6 ps that flat timing has
   read worse than the bank alone; flat timing of B0 has not been run.
+
+With those two rows in the pending list, a second whole run with
+`--record` gives::
+
+    SIGNOFF OPEN vlsu_bank_b0 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record

@@ -49,7 +49,7 @@ Figures that rest on the typical-only SRAM model are estimates.
 | Hold-cell area | under 8% of cell area | 8.18% bank, 8.46% top | 8.13% bank, not run yet |
 | Changed cells | at most 4% | | bank 847 of 44,552 (1.9%), top not run yet |
 | IR drop | 1% bank, 2% top, 3% in all | bank 0.74%; top 3.43% at the bank copies as the command draws them, 1.25% with each bank's current along its pins (own check), 1.35% at the reorder SRAMs | bank 0.73%; top not run yet |
-| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, frozen items unchanged |
+| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, frozen items unchanged, SIGNOFF OPEN on the clock pin |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
 | 64-element retire | 8 cycles | 8 | same RTL |
@@ -83,8 +83,9 @@ Open:
   6.37%, with a larger margin still needed.
 - The bank's register spread (76 ps against its 50 ps) and its one clock pin over B0's
   120 ps, both from one late leaf at the east edge.
-- B0 at the top (`make top-b0`), and B0's sign-off at both levels: the bank's fails only on
-  its one frozen clock pin (bank-b0-eco-1).
+- B0 at the top (`make top-b0`), whose route of the changed nets stopped at 2,461 router
+  markers (top-b0-eco-1). The bank's B0 gives SIGNOFF OPEN, open only on its one frozen
+  clock pin (bank-b0-eco-1).
 - The hand-off set of B0 (`make handoff-b0`) waits for the top's B0. A0's set is built by
   `make handoff-a0` (commit 0277d65). Release 1.0 has not been made.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
