@@ -119,13 +119,23 @@ hierarchy fails at SS only, for the reason given above.
 
 A step at the start of the ECO stage that moves each bank's pin by whole
 buffers of its delay chain on the extracted wires was tried on a scratch
-copy. On the pins' extracted arrivals (309.0, 333.1, 321.9 and 291.7 ps
-against 311.5 ps) it took one buffer from the chains of banks 1 and 2 and
-added one ahead of bank 3. From those arrivals and a buffer's 20 ps, the
-banks' means would come within about 10 ps of the top's and the spread at SS
-to about 92 ps, but that is an estimate: both attempts to route the change
-were stopped for memory during their detailed route, beside the B0 runs, so
-the step is not in the flow.
+copy of this run's routed database. On the pins' extracted arrivals (309.0,
+333.1, 321.9 and 291.7 ps against 311.5 ps) it took one buffer from the
+chains of banks 1 and 2 and added one ahead of bank 3. The ECO's route of
+the eight changed nets ended with no marker, and flat timing of the result,
+with the top's own extraction and the bank's sign-off parasitics, reads::
+
+    PASS clock_skew func SS: clk 92.9 ps over 43224 registers (top 12624 at 532.8 to 612.7, mean 569.1; u_bank0 mean 570.1; u_bank1 mean 571.8; u_bank2 mean 560.6; u_bank3 mean 575.0)
+    PASS clock_skew func FF: clk 76.8 ps over 43224 registers
+    PASS flat_timing func SS: setup WNS 0.0 ps (scan_lockup_clk/D), hold WNS 11.4 ps (u_xbar3.line_q[9]$_DFF_P_/SI)
+    FAIL flat_timing func FF: setup WNS 144.7 ps (scan_lockup_clk/D), hold WNS -0.6 ps (u_bank3/response_data[61]$_DFF_P_/D)
+
+The skew then passes at both corners, but bank 3, now clocked 20 ps later,
+misses hold by 0.6 ps at FF on its cache-response inputs. The top's own
+timing on the bank's views still read +6.3 ps there, so the ECO's hold
+repair saw nothing to mend. The step goes into the flow together with a hold
+margin on the paths into the banks' pins, once that is measured. The scan
+mode and the sign-off were not run on this copy.
 
 =============================== ============== ==============
 Figure                          top-a0-route-3 top-a0-route-4
@@ -146,9 +156,9 @@ Sign-off                        FAIL, 9 checks OPEN, ir
 Open
 ----
 
-* Skew across the hierarchy at SS, 117.1 ps: the bank pins want aligning on
-  extracted wires, or the clock stage wants the branch chains' delay
-  estimated as it is extracted.
+* Skew across the hierarchy at SS, 117.1 ps. Aligning the bank pins on the
+  extracted wires brings it to 92.9 ps on a scratch copy, where it costs
+  0.6 ps of flat hold at FF on bank 3's inputs.
 * Hold cells at 8.46%, from the clock stage's repair on the sequencer's
   inputs with HB4xp67.
 * The static drop as the command draws it (pending, 'tool:').
