@@ -78,7 +78,9 @@ Open:
 - Static IR drop at the top, as the command draws each bank's current at one node (pending,
   'tool:'). An own analysis with the bank's current spread along its pins stands in.
 - Skew across the hierarchy at SS, 117.1 ps. The clock stage aligned the bank pins on
-  estimated wires, and extraction left their means 16 ps early to 25 ps late.
+  estimated wires, and extraction left their means 16 ps early to 25 ps late. Aligning them
+  on the extracted wires gave 92.9 ps on a scratch copy, at a cost of 0.6 ps of flat hold on
+  bank 3's inputs, so that step is not in the flow yet (top-a0-route-4).
 - Hold cells over 8% at both levels (8.18% and 8.46%). bank-a0-route-8 shows BUFx2 at
   6.37%, with a larger margin still needed.
 - The bank's register spread (76 ps against its 50 ps) and its one clock pin over B0's
