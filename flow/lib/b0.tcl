@@ -119,6 +119,8 @@ proc marker_nets {report} {
 # b0_route_iterations. A pin that the router finds without an access point
 # (DRT-1231) sends the nets of every instance within a micron of it back
 # for the next round, and so do the nets of the markers that a round leaves.
+# With b0_route_signal_fallback set, markers left after the last round send
+# every signal net back to the router.
 proc route_b0 {drc_report} {
   set command [list detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::b0_route_iterations]
   for {set round 1} {$round <= $::b0_route_rounds} {incr round} {
@@ -141,7 +143,30 @@ proc route_b0 {drc_report} {
     set count [destroy_wires [marker_nets $drc_report]]
     puts "b0: $count nets of the markers to route again"
   }
-  error "B0 route left router markers or unrouted nets after $::b0_route_rounds rounds"
+  if {!$::b0_route_signal_fallback} {
+    error "B0 route left router markers or unrouted nets after $::b0_route_rounds rounds"
+  }
+
+  # Every signal net again, from its guides
+  # Where the changed nets' rounds leave markers in a crowded area, the
+  # untouched wires around them leave the router too little room. The
+  # global route's guides stay, and so do the clock and supply wires, so
+  # the tree is timed on the wires it had; only signal wires are drawn
+  # anew, with the router's whole schedule of passes.
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  puts "b0: [destroy_wires $nets] signal nets to route again from their guides"
+  detailed_route -output_drc $drc_report -verbose 1
+  set markers [router_markers $drc_report]
+  set unrouted [unrouted_nets]
+  puts "b0: the route of every signal net left $markers router markers and $unrouted nets without wires"
+  if {$markers || $unrouted} {
+    error "B0 route left router markers or unrouted nets after rerouting every signal net"
+  }
 }
 
 # Extraction of the A0 database

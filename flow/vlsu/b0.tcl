@@ -37,8 +37,15 @@ set b0_hold_setup_margin_ps 130
 # access as it was, so that no untouched pin loses its access point.
 set b0_padding_sites 2
 
-# Routing rounds of the changed nets, and the router's iterations in each
-set b0_route_rounds 3
+# Routing rounds of the changed nets, and the router's iterations in each.
+# In top-b0-eco-1 three such rounds stalled at 2,461 markers, nearly all in
+# the strip beside the sequencer's west pins (x under 50 um, y 250 to
+# 350 um), where the changed nets meet untouched wires at 79.7%
+# utilization; the A0 route of the whole top had converged in eight passes.
+# One round is tried, and then every signal net is routed again from its
+# guides, clock and supply wires kept.
+set b0_route_rounds 1
 set b0_route_iterations 10
+set b0_route_signal_fallback 1
 
 source flow/lib/b0.tcl

@@ -37,5 +37,6 @@ set b0_padding_sites 2
 # Routing rounds of the changed nets, and the router's iterations in each
 set b0_route_rounds 3
 set b0_route_iterations 10
+set b0_route_signal_fallback 0
 
 source flow/lib/b0.tcl
