@@ -292,6 +292,13 @@ proc split_crossing_nets {root columns tolerance_ps reach_um} {
       }
       set sinks [dict get $groups $side]
       if {[llength $sinks] == 1 && [is_clock_buffer [lindex $sinks 0]]} {
+        set joined [join_crossing_net [lindex $sinks 0] $driver $drivers $columns $side $depth $arrival \
+          $tolerance_ps $reach_limit]
+        if {$joined ne ""} {
+          move_sinks $sinks $joined [$net getName]
+          incr rehung
+          dict unset groups $side
+        }
         continue
       }
       lassign [centre $sinks] x y
@@ -326,6 +333,42 @@ proc split_crossing_nets {root columns tolerance_ps reach_um} {
     }
   }
   return [list $rehung $copies $moves]
+}
+
+# A lone clock buffer across a column joins a net of the same depth, within
+# the tolerance at SS, that already reaches the buffer's side and has a
+# sink there within reach; the net to join, or "" where none has. In
+# bank-a0-route-7 clkbuf_leaf_29_clk_regs in the east strip hung alone on
+# clknet_3_6_0_clk_regs from the channel between the columns. The router
+# took that net round the north end of the east column, 70 um farther, and
+# the leaf's input saw 124.7 ps of transition at SS and its registers came
+# 30 ps after those of the strip's other leaves, which one net from the
+# channel feeds.
+proc join_crossing_net {sink driver drivers columns side depth arrival tolerance_ps reach_limit} {
+  lassign [iterm_center $sink] x y
+  set best ""
+  foreach other $drivers {
+    lassign $other candidate candidate_arrival candidate_depth
+    if {$candidate eq $driver || $candidate_depth != $depth || abs($candidate_arrival - $arrival) > $tolerance_ps} {
+      continue
+    }
+    set net [$candidate getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [iterm_center $iterm] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {[column_side $columns $sx] == $side && $distance <= $reach_limit
+          && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $net]
+      }
+    }
+  }
+  return [lindex $best 1]
 }
 
 # Clock buffer outputs below a clock net, root first

@@ -74,9 +74,11 @@ set sram_clock_advance_fast_ps 30
 set setup_margin_ps 10
 set hold_margin_ps 10
 
-# Hold repair may use the kit's delay cells, which the dont-use list bars by
-# their xp drive names
-set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold repair uses plain BUFx2 buffers. With the kit's HB delay cells, which
+# the dont-use list bars by their xp drive names, bank-a0-route-7 spent 8.18%
+# of its cell area on hold cells, against a limit of under 8%; BUFx2 in
+# bank-a0-route-8 spent 6.37%.
+set hold_delay_cells {BUFx2_ASAP7_75t_*}
 
 # Routing
 # Global-route capacity held back for pin access and vias on the lower
@@ -91,8 +93,9 @@ set route_setup_margin_ps 35
 set route_slew_margin 25
 
 # Hold repair on the global route aims 20 ps past the limit. Extraction took
-# 10 ps of the repaired hold at FF in run bank-a0-route-6, flat timing reads
-# hold 4 to 6 ps worse than the bank alone, and B0 adds 5 ps of uncertainty.
+# 10 ps of the repaired hold at FF in run bank-a0-route-6, and 10.4 ps of a
+# 14 ps margin in bank-a0-route-8, while flat timing reads hold 4 to 6 ps
+# worse than the bank alone, and B0 adds 5 ps of uncertainty.
 set route_hold_margin_ps 20
 
 # ECO
