@@ -194,7 +194,7 @@ $(TOP)/route.odb: $(TOP)/route_global.odb
 
 # ECO on the routed database with delay cells for hold: one session extracts
 # the wires, a second repairs on those parasitics and routes the changed nets
-$(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/eco.tcl flow/lib/eco.tcl flow/lib/hold_eco.tcl)
+$(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/eco.tcl flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/blocks.tcl flow/lib/clock_repair.tcl)
 	$(call run,top eco extract,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=extract \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco_extract.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/eco_extract.log; exit 1)

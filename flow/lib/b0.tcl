@@ -272,7 +272,15 @@ if {$step in {repair mend}} {
   if {$b0_hold_keeps_input_ports} {
     set keep_out [input_port_nets]
   }
+  set block_clock_pins {}
+  if {[info exists b0_block_hold_uncertainty_ps]} {
+    set block_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $bank" *] -filter "name == clk"]
+    set_clock_uncertainty -hold $b0_block_hold_uncertainty_ps $block_clock_pins
+  }
   repair_hold $hold_delay_cells $b0_hold_setup_margin_ps $b0_hold_margin_ps $keep_out
+  if {[llength $block_clock_pins]} {
+    unset_clock_uncertainty -hold $block_clock_pins
+  }
   puts "b0: misses after $step: [join [eco_misses {}] {, }]"
 
   # New and resized cells into free sites, the rest held in place

@@ -213,3 +213,49 @@ proc blocks_late {blocks clock insertion} {
   }
   return $late
 }
+
+# Each block's clock pin brought back to the top's registers' mean at SS on
+# the extracted wires. The clock stage aligns the pins on estimated wires,
+# which read the delay chains at the pins nearly as extracted but the top's
+# own tree 36 ps late, so that the banks' means came out 16 ps early to 25 ps
+# late (run top-a0-route-4). A late pin drops buffers of its delay chain and
+# an early one gains some, a buffer for each step_ps of the gap. Returns the
+# nets whose wires no longer fit.
+proc realign_block_clocks {master clock buffer insertion_file step_ps} {
+  set block [ord::get_db_block]
+  set target [expr {[lindex [register_latency $clock SS] 1] - [block_insertion $insertion_file SS]}]
+  set buffer_master [[ord::get_db] findMaster $buffer]
+  set touched {}
+  foreach inst [get_cells -filter "ref_name == $master" *] {
+    set name [get_full_name $inst]
+    set pin [[$block findInst $name] findITerm $clock]
+    set before [clock_arrival [get_pins $name/$clock] SS]
+    set count [expr {int(round(($before - $target) / $step_ps))}]
+    set changed 0
+    if {$count < 0} {
+      lappend touched [[$pin getNet] getName]
+      add_clock_delay $pin $buffer_master block_clock_realign [expr {-$count}]
+      set changed [expr {-$count}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set driver [net_driver [$pin getNet]]
+      if {$driver eq "" || ![string match block_clock_delay* [[$driver getInst] getName]]} {
+        break
+      }
+      set output [$driver getNet]
+      set input [[[$driver getInst] findITerm A] getNet]
+      foreach sink [$output getITerms] {
+        if {$sink ne $driver} {
+          $sink disconnect
+          $sink connect $input
+        }
+      }
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $output
+      lappend touched [$input getName]
+      incr changed -1
+    }
+    puts [format "%s: pin at %.1f ps at SS against %.1f ps, %+d buffers" $name $before $target $changed]
+  }
+  return [lsort -unique $touched]
+}

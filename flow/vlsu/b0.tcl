@@ -30,6 +30,10 @@ set b0_mend_slew_margin 5
 # keep 130 ps of setup slack. The input ports' own nets take no cell, since
 # they often feed setup-critical logic as well.
 set b0_hold_keeps_input_ports 1
+# Paths into the banks are repaired against 12 ps more hold uncertainty at
+# the banks' clock pins, as in the A0 ECO, since flat timing read them about
+# 9.5 ps worse than the top on the bank's views.
+set b0_block_hold_uncertainty_ps 22
 set b0_hold_margin_ps 4
 set b0_hold_setup_margin_ps 130
 

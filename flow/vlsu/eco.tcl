@@ -7,6 +7,8 @@ source flow/lib/cts.tcl
 source flow/lib/route.tcl
 source flow/lib/eco.tcl
 source flow/lib/hold_eco.tcl
+source flow/lib/blocks.tcl
+source flow/lib/clock_repair.tcl
 source flow/vlsu/setup.tcl
 set_thread_count $threads
 set step $::env(STEP)
@@ -46,6 +48,9 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 set before [cell_snapshot]
 
+# Bank clock pins on the extracted tree
+set realigned [realign_block_clocks $bank clk $clock_buffer $bank_dir/views/${bank}_clock.txt 20]
+
 # Transitions by threshold swaps of their drivers, which move no cell
 puts "eco: [faster_slew_drivers] drivers of slow transitions swapped to SLVT"
 
@@ -59,7 +64,17 @@ repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -verbose
 # no cell, since they often feed setup-critical logic as well.
 set eco_hold_setup_margin_ps 130
 set eco_hold_margin_ps 5
+# Paths into the banks are repaired against a larger hold uncertainty at the
+# banks' clock pins. On a copy of top-a0-route-4 with the pins realigned as
+# above, flat timing read hold at bank 3's cache-response inputs at -0.6 ps
+# at FF, where the top on the bank's views read them as met; those paths
+# lost about 9.5 ps against the views. The SDC's 5 ps becomes 17 ps at these
+# pins for the repair only.
+set bank_hold_uncertainty_ps 17
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $bank" *] -filter "name == clk"]
+set_clock_uncertainty -hold $bank_hold_uncertainty_ps $bank_clock_pins
 repair_hold $hold_delay_cells $eco_hold_setup_margin_ps $eco_hold_margin_ps [input_port_nets]
+unset_clock_uncertainty -hold $bank_clock_pins
 report_corners eco_repair {clk axi_clk} $sram
 puts "eco: misses after repair: [join [eco_misses [slow_clock_leaves $eco_clock_slew_ps]] {, }]"
 
@@ -80,6 +95,7 @@ set neighbour_distance_um 1.0
 set placed [changed_cells $changes {added resized moved}]
 set nets [signal_nets [instances_near $placed $neighbour_distance_um $neighbour_distance_um]]
 lappend nets {*}[signal_nets [lmap name $placed {[ord::get_db_block] findInst $name}] 1]
+lappend nets {*}[lmap name $realigned {[ord::get_db_block] findNet $name}]
 set nets [lsort -unique $nets]
 puts "eco: [destroy_wires $nets] of [llength $nets] nets to route again"
 global_route -end_incremental -allow_congestion
