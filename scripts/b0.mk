@@ -12,7 +12,15 @@ frozen_check_top = $(call run_check,env START=$(TOP_ODB) ODB=$(TOP_B0_ODB) $(OPE
 level_check_bank_b0 = $(call run_check,env BLOCK=vlsu_bank ODB=$(BANK_B0_ODB) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_level.tcl,$(CHECKS)/vlsu_bank_b0/check_level.log,check_level vlsu_bank)
 level_check_top_b0 = $(call run_check,env BLOCK=vlsu ODB=$(TOP_B0_ODB) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_level.tcl,$(CHECKS)/vlsu_b0/check_level.log,check_level vlsu)
 
-.PHONY: signoff-b0 frozen-b0
+# Flat timing and skew of the B0 top with its four B0 bank copies, from the netlists and
+# parasitics that the B0 sign-off runs wrote, under B0's constraints
+flat_timing_b0 = for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call run_check,env MODE=$$mode CORNER=$$corner TOP_VIEWS=$(BUILD)/signoff/vlsu_b0 BANK_VIEWS=$(BUILD)/signoff/vlsu_bank_b0 REVISION_SDC=constraints/vlsu.b0.sdc CLOCKS=$(FLAT_CLOCKS) OUT=$(CHECKS)/flat_timing_b0 THREADS=$(THREADS) $(STA) -no_splash -exit scripts/flat_timing.tcl,$(CHECKS)/flat_timing_b0/$$mode.$$corner.log,flat_timing $$mode $$corner); \
+	  done; \
+	done
+
+.PHONY: signoff-b0 frozen-b0 own-checks-b0
 
 # The B0 databases are built by the ECO rules beforehand. A missing one fails its checks.
 signoff-b0:
@@ -23,6 +31,17 @@ signoff-b0:
 	$(level_check_top_b0); \
 	$(frozen_check_bank); \
 	$(frozen_check_top); \
+	$(flat_timing_b0); \
+	exit $$status
+
+# The project's own checks of B0 after its sign-off runs
+own-checks-b0:
+	@status=0; \
+	$(level_check_bank_b0); \
+	$(level_check_top_b0); \
+	$(frozen_check_bank); \
+	$(frozen_check_top); \
+	$(flat_timing_b0); \
 	exit $$status
 
 frozen-b0:

@@ -1,5 +1,7 @@
 # Flat timing and clock skew of the top with its four bank copies, one mode and corner
-# MODE=func CORNER=SS TOP_VIEWS=dir BANK_VIEWS=dir [CLOCKS=ideal] [OUT=dir] sta -no_splash -exit scripts/flat_timing.tcl
+# MODE=func CORNER=SS TOP_VIEWS=dir BANK_VIEWS=dir [CLOCKS=ideal] [OUT=dir] [REVISION_SDC=file] sta -no_splash -exit scripts/flat_timing.tcl
+# REVISION_SDC names a revision's constraints, read after the mode's (B0's hold uncertainty
+# and transition limit).
 
 proc fail {message} {
   set label [expr {[info exists ::label] ? $::label : ""}]
@@ -34,6 +36,10 @@ set out_dir [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks/flat_t
 set out_dir $out_dir/$mode/$corner
 file mkdir $out_dir
 set sdc_file [need_file constraints/vlsu.$mode.sdc constraints]
+set revision_sdc {}
+if {[info exists ::env(REVISION_SDC)] && $::env(REVISION_SDC) ne ""} {
+  set revision_sdc [need_file $::env(REVISION_SDC) "revision constraints"]
+}
 set top_netlist [need_file $::env(TOP_VIEWS)/layout/final.v "top netlist"]
 set bank_netlist [need_file $::env(BANK_VIEWS)/layout/final.v "bank netlist"]
 set top_spef [need_file $::env(TOP_VIEWS)/parasitics/$corner.spef "top parasitics"]
@@ -109,6 +115,9 @@ foreach name $bank_names {
 # Constraints of the top, with clocks propagated once the trees are built
 set ::clock_tree_built $propagated
 quiet [list read_sdc $sdc_file]
+if {$revision_sdc ne ""} {
+  quiet [list read_sdc $revision_sdc]
+}
 
 # Every loaded net must carry parasitics. Unused inputs and outputs drive no load, and tie
 # cells are let off, because their constant is not timed and the placement estimate gives

@@ -91,6 +91,9 @@ own-checks-cases:
 	! env MODE=func CORNER=SS TOP_VIEWS=$(TOP_VIEWS) BANK_VIEWS=$(OWN_CASES)/bank_views/short_netlist OUT=$(OWN_CASES)/flat_timing \
 	  THREADS=$(THREADS) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(OWN_CASES)/flat_timing_short_netlist.log 2>&1
 	grep -q "^FAIL flat_timing func SS: read_verilog: .* syntax error" $(OWN_CASES)/flat_timing_short_netlist.log
+	! env MODE=func CORNER=FF TOP_VIEWS=$(TOP_VIEWS) BANK_VIEWS=$(BANK_VIEWS) REVISION_SDC=$(OWN_CASES)/no_revision.sdc OUT=$(OWN_CASES)/flat_timing \
+	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(OWN_CASES)/flat_timing_no_revision.log 2>&1
+	grep -q "^FAIL flat_timing func FF: revision constraints .*/no_revision.sdc does not exist" $(OWN_CASES)/flat_timing_no_revision.log
 	@grep -h "^FAIL" $(OWN_CASES)/*.log
 	@echo "PASS own-checks-cases: every bad case failed with its own verdict"
 
