@@ -121,9 +121,9 @@ proc marker_nets {report} {
 # for the next round, and so do the nets of the markers that a round leaves.
 # With b0_route_signal_fallback set, markers left after the last round send
 # every signal net back to the router.
-proc route_b0 {drc_report} {
+proc route_b0 {drc_report rounds} {
   set command [list detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::b0_route_iterations]
-  for {set round 1} {$round <= $::b0_route_rounds} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     if {[catch {tee -variable output $command} message]} {
       set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$output\n$message"]
       if {![llength $pins]} {
@@ -144,7 +144,7 @@ proc route_b0 {drc_report} {
     puts "b0: $count nets of the markers to route again"
   }
   if {!$::b0_route_signal_fallback} {
-    error "B0 route left router markers or unrouted nets after $::b0_route_rounds rounds"
+    error "B0 route left router markers or unrouted nets after $rounds rounds"
   }
 
   # Every signal net again, from its guides
@@ -160,7 +160,8 @@ proc route_b0 {drc_report} {
     }
   }
   puts "b0: [destroy_wires $nets] signal nets to route again from their guides"
-  detailed_route -output_drc $drc_report -verbose 1
+  # The end iteration is given, since the rounds' limit stays set in the session
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64
   set markers [router_markers $drc_report]
   set unrouted [unrouted_nets]
   puts "b0: the route of every signal net left $markers router markers and $unrouted nets without wires"
@@ -285,7 +286,7 @@ if {$step in {repair mend}} {
 
   # New and resized cells into free sites, the rest held in place
   set changes [cell_changes $before]
-  legalize_alone [changed_cells $changes {added resized}] $b0_padding_sites
+  legalize_alone [changed_cells $changes {added resized}] $b0_padding_sites $b0_dense_bin_um $b0_dense_limit_pct
   set changes [cell_changes $before]
   report_changes b0_$step $changes $counted
   set placed [lmap name [changed_cells $changes {added resized moved}] {[ord::get_db_block] findInst $name}]
@@ -306,7 +307,7 @@ if {$step in {repair mend}} {
   global_route -end_incremental -allow_congestion
   if {[llength $placed]} {
     save_stage eco_placed
-    route_b0 $build_dir/reports/b0_drc.rpt
+    route_b0 $build_dir/reports/b0_drc.rpt [expr {$step eq "repair" ? $b0_route_rounds : $b0_mend_route_rounds}]
   }
   save_stage eco
   exit

@@ -134,11 +134,17 @@ proc input_port_nets {} {
 # Detailed placement of the named instances alone, each kept padding_sites
 # clear of its neighbours on both sides. Every other placed standard cell is
 # locked meanwhile and placed again afterwards.
-proc legalize_alone {names padding_sites} {
+# With dense_bin_um above 0, bins of that size whose standard cells fill
+# more than dense_limit_pct of them are closed to the new cells meanwhile.
+proc legalize_alone {names padding_sites {dense_bin_um 0} {dense_limit_pct 100}} {
   if {![llength $names]} {
     return
   }
   set block [ord::get_db_block]
+  set blockages {}
+  if {$dense_bin_um > 0} {
+    set blockages [dense_bin_blockages $names $dense_bin_um $dense_limit_pct]
+  }
   set cells [lmap name $names {sta::find_instance $name}]
   set free [dict create]
   foreach name $names {
@@ -157,7 +163,82 @@ proc legalize_alone {names padding_sites} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  if {[llength $blockages]} {
+    set inside 0
+    foreach name $names {
+      set box [[$block findInst $name] getBBox]
+      foreach blockage $blockages {
+        set area [$blockage getBBox]
+        if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+          incr inside
+          break
+        }
+      }
+    }
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    puts "legalize_alone: $inside of [llength $names] new cells in the closed bins"
+  }
   check_placement -verbose
+}
+
+# Hard placement blockages over the bins of bin_um square whose standard
+# cells, the named ones left out, fill more than limit_pct of them; bins
+# that a macro touches are left open. A cell counts in the bin of its
+# centre. The repair's buffers then land beside a crowded spot, not in it:
+# in top-b0-eco-2 the router stalled at 1,271 markers, 620 of them in
+# x 10 to 20 um and y 300 to 325 um, whose A0 cells filled 90.1%, 82.0%
+# and 80.7% of three bins before the ECO added 79 buffers around them.
+proc dense_bin_blockages {names bin_um limit_pct} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set bin [expr {round($bin_um * $dbu)}]
+  set skip [dict create]
+  foreach name $names {
+    dict set skip $name 1
+  }
+  set area [dict create]
+  set macro [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+        for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+          dict set macro "$i $j" 1
+        }
+      }
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "NONE" || [dict exists $skip [$inst getName]]} {
+      continue
+    }
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+    set before [expr {[dict exists $area $key] ? [dict get $area $key] : 0.0}]
+    dict set area $key [expr {$before + double([$box getDX]) * [$box getDY]}]
+  }
+  set core [$block getCoreArea]
+  set blockages {}
+  dict for {key filled} $area {
+    if {[dict exists $macro $key]} {
+      continue
+    }
+    lassign $key i j
+    set x0 [expr {max($i * $bin, [$core xMin])}]
+    set y0 [expr {max($j * $bin, [$core yMin])}]
+    set x1 [expr {min(($i + 1) * $bin, [$core xMax])}]
+    set y1 [expr {min(($j + 1) * $bin, [$core yMax])}]
+    if {$x1 <= $x0 || $y1 <= $y0} {
+      continue
+    }
+    set pct [expr {100.0 * $filled / (double($x1 - $x0) * ($y1 - $y0))}]
+    if {$pct > $limit_pct} {
+      lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      puts [format "dense bin at %.1f %.1f um: %.1f%% filled, closed to new cells" \
+        [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $pct]
+    }
+  }
+  return $blockages
 }
 
 # Instances whose outline comes within x_um sideways and y_um up or down of

@@ -41,14 +41,23 @@ set b0_hold_setup_margin_ps 130
 # access as it was, so that no untouched pin loses its access point.
 set b0_padding_sites 2
 
-# Routing rounds of the changed nets, and the router's iterations in each.
-# In top-b0-eco-1 three such rounds stalled at 2,461 markers, nearly all in
-# the strip beside the sequencer's west pins (x under 50 um, y 250 to
-# 350 um), where the changed nets meet untouched wires at 79.7%
-# utilization; the A0 route of the whole top had converged in eight passes.
-# One round is tried, and then every signal net is routed again from its
-# guides, clock and supply wires kept.
-set b0_route_rounds 1
+# New and resized cells stay out of 10 um bins whose A0 cells fill more
+# than 70% of them. In top-b0-eco-2, 620 of the 1,271 markers that the
+# router left lay in x 10 to 20 um and y 300 to 325 um beside the
+# sequencer's west pins, where the A0 cells filled up to 90.1% of a bin and
+# the ECO had added 79 buffers; the median bin is 48.9% filled.
+set b0_dense_bin_um 10
+set b0_dense_limit_pct 70
+
+# Routing of the changed nets, in rounds of the router's iterations. In
+# top-b0-eco-1 every round at the top stopped on an untouched pin without
+# an access point (DRT-1231) or stalled (2,461 markers after three rounds),
+# and in top-b0-eco-2 the first round stopped so again. The repair's route
+# therefore draws every signal net again from its guides, with clock and
+# supply wires kept; the mend, which changes few cells, tries one round of
+# its own nets first.
+set b0_route_rounds 0
+set b0_mend_route_rounds 1
 set b0_route_iterations 10
 set b0_route_signal_fallback 1
 

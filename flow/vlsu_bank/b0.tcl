@@ -36,7 +36,12 @@ set b0_padding_sites 2
 
 # Routing rounds of the changed nets, and the router's iterations in each
 set b0_route_rounds 3
+set b0_mend_route_rounds 3
 set b0_route_iterations 10
 set b0_route_signal_fallback 0
+
+# Legalization of the new cells may use every free site
+set b0_dense_bin_um 0
+set b0_dense_limit_pct 100
 
 source flow/lib/b0.tcl
