@@ -92,11 +92,13 @@ set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0 M6 0}
 set route_setup_margin_ps 35
 set route_slew_margin 25
 
-# Hold repair on the global route aims 20 ps past the limit. Extraction took
-# 10 ps of the repaired hold at FF in run bank-a0-route-6, and 10.4 ps of a
-# 14 ps margin in bank-a0-route-8, while flat timing reads hold 4 to 6 ps
-# worse than the bank alone, and B0 adds 5 ps of uncertainty.
-set route_hold_margin_ps 20
+# Hold repair on the global route aims 17 ps past the limit. Extraction
+# takes about 10 ps of it, and the bank keeps 6 ps at FF after extraction,
+# since flat timing reads hold 4 to 6 ps worse than the bank alone. With
+# BUFx2 hold cells, a margin of 14 ps left +3.1 ps and 6.37% of the cell area
+# in hold cells (bank-a0-route-8), and 20 ps left +10.3 ps and 8.85%
+# (bank-a0-route-9), about 0.4% of the area for each picosecond.
+set route_hold_margin_ps 17
 
 # ECO
 # Sign-off holds clock pins to 60 ps of transition at TT. The ECO reads SS
