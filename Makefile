@@ -77,7 +77,7 @@ $(BANK)/floorplan.odb: $(BANK)/synth/vlsu_bank.v \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/floorplan.tcl > $(BANK)/logs/floorplan.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/floorplan.log; exit 1)
 
-$(BANK)/place_global.odb: $(BANK)/floorplan.odb $(call stamps,flow/vlsu_bank/place.tcl flow/lib/scan.tcl)
+$(BANK)/place_global.odb: $(BANK)/floorplan.odb $(call stamps,flow/vlsu_bank/setup.tcl flow/vlsu_bank/place.tcl flow/lib/scan.tcl)
 	$(call run,bank place_global,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=global \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/place.tcl > $(BANK)/logs/place_global.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/place_global.log; exit 1)
@@ -87,14 +87,14 @@ $(BANK)/place.odb: $(BANK)/place_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/place.tcl > $(BANK)/logs/place.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/place.log; exit 1)
 
-$(BANK)/cts.odb: $(BANK)/place.odb $(call stamps,flow/vlsu_bank/cts.tcl flow/lib/cts.tcl flow/lib/clock_repair.tcl)
+$(BANK)/cts.odb: $(BANK)/place.odb $(call stamps,flow/vlsu_bank/setup.tcl flow/vlsu_bank/cts.tcl flow/lib/cts.tcl flow/lib/clock_repair.tcl)
 	$(call run,bank cts,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/cts.tcl > $(BANK)/logs/cts.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/cts.log; exit 1)
 
 # Routing in three steps: global with repair, detailed, and after the ECO the
 # fill with the final database, its extraction and timing at both corners
-$(BANK)/route_global.odb: $(BANK)/cts.odb $(call stamps,flow/vlsu_bank/route.tcl flow/lib/route.tcl flow/lib/clock_repair.tcl flow/lib/clock_balance.tcl)
+$(BANK)/route_global.odb: $(BANK)/cts.odb $(call stamps,flow/vlsu_bank/setup.tcl flow/vlsu_bank/route.tcl flow/lib/route.tcl flow/lib/clock_repair.tcl flow/lib/clock_balance.tcl)
 	$(call run,bank route_balance,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=global \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route_balance.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/route_balance.log; exit 1)
@@ -109,7 +109,7 @@ $(BANK)/route.odb: $(BANK)/route_global.odb
 
 # ECO on the routed database for the last misses on the extracted wires: one
 # session finds the threshold swaps, a second applies them to the routed wires
-$(BANK)/eco.odb: $(BANK)/route.odb $(call stamps,flow/vlsu_bank/eco.tcl flow/lib/eco.tcl)
+$(BANK)/eco.odb: $(BANK)/route.odb $(call stamps,flow/vlsu_bank/setup.tcl flow/vlsu_bank/eco.tcl flow/lib/eco.tcl)
 	$(call run,bank eco repair,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) STEP=repair \
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/eco.tcl > $(BANK)/logs/eco_repair.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/eco_repair.log; exit 1)
@@ -122,25 +122,25 @@ $(BANK)/route/final.odb: $(BANK)/eco.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu_bank/route.tcl > $(BANK)/logs/route_final.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/route_final.log; exit 1)
 
-$(BANK)/final/vlsu_bank.gds: $(BANK)/route/final.odb $(call stamps,flow/vlsu_bank/final.tcl flow/lib/final.tcl)
+$(BANK)/final/vlsu_bank.gds: $(BANK)/route/final.odb $(call stamps,flow/vlsu_bank/setup.tcl flow/vlsu_bank/final.tcl flow/lib/final.tcl)
 	$(call run,bank gds,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) \
 	  $(TCLSH) flow/vlsu_bank/final.tcl > $(BANK)/logs/final.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/final.log; exit 1)
 
 # Abstract and timing views of the routed bank, one corner a session
-$(BANK)/views/vlsu_bank.lef: $(BANK)/route/final.odb $(call stamps,flow/lib/views.tcl)
+$(BANK)/views/vlsu_bank.lef: $(BANK)/route/final.odb $(call stamps,flow/vlsu_bank/setup.tcl flow/lib/views.tcl)
 	$(call run,bank views lef,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=lef \
 	  $(OPENROAD) -no_splash -exit flow/lib/views.tcl > $(BANK)/logs/views_lef.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/views_lef.log; exit 1)
 
-$(BANK)/views/vlsu_bank_%.lib: $(BANK)/route/final.odb $(call stamps,flow/lib/views.tcl)
+$(BANK)/views/vlsu_bank_%.lib: $(BANK)/route/final.odb $(call stamps,flow/vlsu_bank/setup.tcl flow/lib/views.tcl)
 	$(call run,bank views $*,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=$* \
 	  $(OPENROAD) -no_splash -exit flow/lib/views.tcl > $(BANK)/logs/views_$*.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/views_$*.log; exit 1)
 
 # The routed bank's clock insertion delay at each corner, to which the top
 # delays the clock at the bank's pins
-$(BANK)/views/vlsu_bank_clock.txt: $(BANK)/route/final.odb $(call stamps,flow/lib/insertion.tcl)
+$(BANK)/views/vlsu_bank_clock.txt: $(BANK)/route/final.odb $(call stamps,flow/vlsu_bank/setup.tcl flow/lib/insertion.tcl)
 	$(call run,bank views clock,$(BANK)) env BUILD_DIR=$(BANK) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank \
 	  $(OPENROAD) -no_splash -exit flow/lib/insertion.tcl > $(BANK)/logs/views_clock.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/views_clock.log; exit 1)
@@ -166,7 +166,7 @@ $(TOP)/floorplan.odb: $(TOP)/synth/vlsu.v $(BANK)/views/vlsu_bank.lef $(BANK)/vi
 	  $(OPENROAD) -no_splash -exit flow/vlsu/floorplan.tcl > $(TOP)/logs/floorplan.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/floorplan.log; exit 1)
 
-$(TOP)/place_global.odb: $(TOP)/floorplan.odb $(call stamps,flow/vlsu/place.tcl flow/lib/scan.tcl)
+$(TOP)/place_global.odb: $(TOP)/floorplan.odb $(call stamps,flow/vlsu/setup.tcl flow/vlsu/place.tcl flow/lib/scan.tcl)
 	$(call run,top place_global,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=global \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/place.tcl > $(TOP)/logs/place_global.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/place_global.log; exit 1)
@@ -176,13 +176,13 @@ $(TOP)/place.odb: $(TOP)/place_global.odb
 	  $(OPENROAD) -no_splash -exit flow/vlsu/place.tcl > $(TOP)/logs/place.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/place.log; exit 1)
 
-$(TOP)/cts.odb: $(TOP)/place.odb $(BANK)/views/vlsu_bank_clock.txt $(call stamps,flow/vlsu/cts.tcl flow/vlsu/clock_tree.tcl \
+$(TOP)/cts.odb: $(TOP)/place.odb $(BANK)/views/vlsu_bank_clock.txt $(call stamps,flow/vlsu/setup.tcl flow/vlsu/cts.tcl flow/vlsu/clock_tree.tcl \
 	  flow/vlsu/scan_chains.tcl flow/lib/cts.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow/lib/reorder.tcl)
 	$(call run,top cts,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/cts.tcl > $(TOP)/logs/cts.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/cts.log; exit 1)
 
-$(TOP)/route_global.odb: $(TOP)/cts.odb $(call stamps,flow/vlsu/route.tcl flow/lib/route.tcl)
+$(TOP)/route_global.odb: $(TOP)/cts.odb $(call stamps,flow/vlsu/setup.tcl flow/vlsu/route.tcl flow/lib/route.tcl)
 	$(call run,top route_global,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=global \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route_global.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/route_global.log; exit 1)
@@ -194,7 +194,7 @@ $(TOP)/route.odb: $(TOP)/route_global.odb
 
 # ECO on the routed database with delay cells for hold: one session extracts
 # the wires, a second repairs on those parasitics and routes the changed nets
-$(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/eco.tcl flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/blocks.tcl flow/lib/clock_repair.tcl)
+$(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/setup.tcl flow/vlsu/eco.tcl flow/lib/eco.tcl flow/lib/hold_eco.tcl flow/lib/blocks.tcl flow/lib/clock_repair.tcl)
 	$(call run,top eco extract,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=extract \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco_extract.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/eco_extract.log; exit 1)
@@ -202,13 +202,13 @@ $(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/eco.tcl flow/lib/eco.tc
 	  $(OPENROAD) -no_splash -exit flow/vlsu/eco.tcl > $(TOP)/logs/eco.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/eco.log; exit 1)
 
-$(TOP)/route/final.odb: $(TOP)/eco.odb $(call stamps,flow/lib/hold_eco.tcl)
+$(TOP)/route/final.odb: $(TOP)/eco.odb $(call stamps,flow/vlsu/setup.tcl flow/lib/hold_eco.tcl)
 	$(call run,top route_final,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=final \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route_final.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/route_final.log; exit 1)
 
 # The bank's GDS is merged into the top's
-$(TOP)/final/vlsu.gds: $(TOP)/route/final.odb $(BANK)/final/vlsu_bank.gds $(call stamps,flow/vlsu/final.tcl flow/lib/final.tcl flow/lib/merge_blocks.py)
+$(TOP)/final/vlsu.gds: $(TOP)/route/final.odb $(BANK)/final/vlsu_bank.gds $(call stamps,flow/vlsu/setup.tcl flow/vlsu/final.tcl flow/lib/final.tcl flow/lib/merge_blocks.py)
 	$(call run,top gds,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
 	  $(TCLSH) flow/vlsu/final.tcl > $(TOP)/logs/final.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/final.log; exit 1)
