@@ -64,3 +64,4 @@ top-a0-route-4,vlsu,sign-off (SIGNOFF OPEN: ir),0.0,0.0,6.3,0,0,10236,79.7,64720
 bank-b0-eco-1,vlsu_bank,B0 ECO and sign-off (FAIL: one frozen clock pin over 120 ps),23.8,0.0,3.8,0,0,7076,57.4,45100
 top-b0-eco-1,vlsu,B0 ECO (stopped: 2461 router markers after 3 rounds; scratch build),,,,,2461,,,
 bank-a0-route-9,vlsu_bank,ECO extraction (stopped at the views: hold cells 8.85%),24.7,0.0,10.3,0,0,7065,57.4,47437
+top-b0-eco-2,vlsu,B0 ECO (stopped: 1271 router markers after rerouting every signal net at 10 passes; scratch build),,,,,1271,,,
