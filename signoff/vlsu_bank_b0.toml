@@ -46,10 +46,10 @@ load_ff = 4
 start = "build/vlsu_bank/route/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
-# The routed A0 bank of run bank-a0-route-7 holds 44,552 standard cells with signal pins
-# (7,650 scan flops, 131 clock gates, 8 tie cells and 36,763 others). Fillers, taps and the
-# eight SRAMs are not counted. 4% of 44,552 is 1,782.
+# The routed A0 bank of run bank-a0-route-10 holds 45,628 standard cells with signal pins
+# (7,650 scan flops, 131 clock gates, 8 tie cells and 37,839 others). Fillers, taps and the
+# eight SRAMs are not counted. 4% of 45,628 is 1,825.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 1782
+max = 1825
