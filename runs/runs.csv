@@ -65,3 +65,4 @@ bank-b0-eco-1,vlsu_bank,B0 ECO and sign-off (FAIL: one frozen clock pin over 120
 top-b0-eco-1,vlsu,B0 ECO (stopped: 2461 router markers after 3 rounds; scratch build),,,,,2461,,,
 bank-a0-route-9,vlsu_bank,ECO extraction (stopped at the views: hold cells 8.85%),24.7,0.0,10.3,0,0,7065,57.4,47437
 top-b0-eco-2,vlsu,B0 ECO (stopped: 1271 router markers after rerouting every signal net at 10 passes; scratch build),,,,,1271,,,
+top-b0-eco-3,vlsu,B0 ECO and timing (scratch build on top-a0-route-4),0.0,0.0,4.1,0,0,10324,,65497
