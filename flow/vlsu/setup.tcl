@@ -83,13 +83,13 @@ set sram_clock_advance_fast_ps 30
 set setup_margin_ps 10
 set hold_margin_ps 10
 
-# Hold repair uses plain BUFx2 buffers. An HB4xp67 gives about twice a
-# BUFx2's delay at FF for 1.4 times its area, but most of the top's misses
-# are a few picoseconds on scan and port paths, which one BUFx2 mends: in
-# top-a0-route-4, 8,432 HB4xp67 took 8.46% of the cell area, against a
-# limit of under 8%, and the bank's hold cells fell from 8.18% with HB cells
-# (bank-a0-route-7) to 6.37% with BUFx2 (bank-a0-route-8).
-set hold_delay_cells {BUFx2_ASAP7_75t_*}
+# Hold repair may use the kit's delay cells, which the dont-use list bars by
+# their xp drive names. An HB4xp67 gives about twice a BUFx2's delay at FF
+# for 1.4 times its area, and the sequencer's inputs, whose least input
+# delay is 0, need about 40 ps each at FF. With BUFx2 the clock stage took
+# 14,108 hold buffers, 10.04% of the cell area (top-a0-route-5, stopped
+# there), against 8,221 HB4xp67 and 8.34% in top-a0-route-4.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing
 # Global-route capacity held back for pin access and vias on the lower
