@@ -20,18 +20,18 @@ vlsu_bank,bench_gather64_byte_line_cycles,27
 vlsu_bank,bench_gather64_issue_cycles,16
 vlsu_bank,bench_retire64_cycles,8
 vlsu_bank,bench_verdict_latency_max,6
-vlsu_bank,cell_area_um2,7019.5
+vlsu_bank,cell_area_um2,6933.2
 vlsu_bank,core_area_um2,15749.2
 vlsu_bank,die_area_um2,16852.1
 vlsu_bank,excepted_endpoints,0
 vlsu_bank,exceptions,2
-vlsu_bank,hold_slack_ns,0.009095
+vlsu_bank,hold_slack_ns,0.004636
 vlsu_bank,period_ns,1.111
-vlsu_bank,power_mw,57.7156
-vlsu_bank,setup_slack_ns,0.021916
+vlsu_bank,power_mw,57.9271
+vlsu_bank,setup_slack_ns,0.026418
 vlsu_bank,synth_cells,34755
 vlsu_bank,timed_endpoints,33904
-vlsu_bank,wire_length_um,419708
+vlsu_bank,wire_length_um,423685
 vlsu_bank_b0,bench_gather64_byte_line_cycles,27
 vlsu_bank_b0,bench_gather64_issue_cycles,16
 vlsu_bank_b0,bench_retire64_cycles,8

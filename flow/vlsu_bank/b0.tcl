@@ -34,14 +34,17 @@ set b0_hold_setup_margin_ps 20
 # access as it was, so that no untouched pin loses its access point.
 set b0_padding_sites 2
 
-# Routing rounds of the changed nets, and the router's iterations in each
-set b0_route_rounds 3
-set b0_mend_route_rounds 3
+# Routing of the changed nets, in rounds of the router's iterations, then
+# every signal net from its guides where markers are left. On the bank of
+# bank-a0-route-10, the repair's rounds ended at 352 markers, 132 of them in
+# the channel between the SRAM columns (x 90 to 110 um, y 30 to 60 um),
+# where bank-b0-eco-1's rounds had ended clean on bank-a0-route-7. New cells
+# stay out of 10 um bins over 70% filled, as at the top.
+set b0_route_rounds 1
+set b0_mend_route_rounds 1
 set b0_route_iterations 10
-set b0_route_signal_fallback 0
-
-# Legalization of the new cells may use every free site
-set b0_dense_bin_um 0
-set b0_dense_limit_pct 100
+set b0_route_signal_fallback 1
+set b0_dense_bin_um 10
+set b0_dense_limit_pct 70
 
 source flow/lib/b0.tcl
