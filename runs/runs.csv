@@ -66,3 +66,4 @@ top-b0-eco-1,vlsu,B0 ECO (stopped: 2461 router markers after 3 rounds; scratch b
 bank-a0-route-9,vlsu_bank,ECO extraction (stopped at the views: hold cells 8.85%),24.7,0.0,10.3,0,0,7065,57.4,47437
 top-b0-eco-2,vlsu,B0 ECO (stopped: 1271 router markers after rerouting every signal net at 10 passes; scratch build),,,,,1271,,,
 top-b0-eco-3,vlsu,B0 ECO and timing (scratch build on top-a0-route-4),0.0,0.0,4.1,0,0,10324,,65497
+bank-a0-route-10,vlsu_bank,sign-off (SIGNOFF PASS),26.4,0.0,4.6,0,0,6933,56.5,45628
