@@ -901,6 +901,15 @@ At FF the hold check at an SRAM input is then about 25 + 35 - 50 - 5 = 5 ps (0 p
 B0's 10 ps uncertainty). The tap is therefore chosen for at least 30 ps of advance at FF,
 about 60 ps at SS, and the SRAM input hold slack at FF is recorded with each routed run.
 
+The bank's remaining misses are short, mostly scan inputs, so its hold repair uses BUFx2.
+Its routed share fell from 8.18% with the kit's HB delay cells (run bank-a0-route-7) to
+7.11% with BUFx2 (run bank-a0-route-10). Each picosecond of margin on the global route costs
+the bank about 0.4% of its cell area in BUFx2, so that margin is 17 ps, of which extraction
+takes 10 to 12 ps. The top's misses include the sequencer's inputs, whose least input delay
+is 0 and which need about 40 ps each at FF. One HB4xp67 mends such an input where BUFx2
+would need three or four, so the top keeps the HB cells. With BUFx2 its clock stage took
+10.04% of the cell area (run top-a0-route-5, stopped there).
+
 Performance
 ~~~~~~~~~~~
 
@@ -1005,8 +1014,10 @@ The transition limit is set on the whole design, as in A0, so it binds the clock
 well. B0 cannot change the clock tree, so A0 must build its trees with every clock-net
 transition under 120 ps at SS. On the routed top of run top-a0-route-3, 16 clock-net pins
 were over that (up to 158 ps at the inputs of the leaf buffers). In the routed bank of run
-bank-a0-route-7 one is, the input of the east-edge leaf buffer clkbuf_leaf_29_clk_regs at
-124.7 ps, so B0 of that bank cannot pass its transition limit.
+bank-a0-route-7 one was, the input of the east-edge leaf buffer clkbuf_leaf_29_clk_regs at
+124.7 ps, hung alone on a net that the router took round the east SRAM column. The clock
+stage now joins such a lone buffer to a net that already reaches its side of the column,
+and in run bank-a0-route-10 the slowest clock-buffer input is 88.8 ps at SS.
 
 Rules of the change
 ~~~~~~~~~~~~~~~~~~~
@@ -1040,12 +1051,12 @@ resized (a threshold swap counts as resized) or moved. Removed cells are not exp
 ============ ============================================================ ======== ========
 Level        Counted cells of the routed A0 database                      Cells    4%
 ============ ============================================================ ======== ========
-vlsu_bank    7,650 scan flops, 131 clock gates, 8 tie cells, 36,763 other  44,552   1,782
+vlsu_bank    7,650 scan flops, 131 clock gates, 8 tie cells, 37,839 other  45,628   1,825
 vlsu         12,676 flops, 1 latch, 198 clock gates, 539 tie cells,        64,720   2,588
              51,306 other
 ============ ============================================================ ======== ========
 
-The counts are from runs bank-a0-route-7 and top-a0-route-4, and they are recomputed when
+The counts are from runs bank-a0-route-10 and top-a0-route-4, and they are recomputed when
 A0 is rebuilt. The sign-off goal adds the figures cells_added, cells_resized and
 cells_moved of the frozen check and holds the sum to the 4% figure.
 
