@@ -95,7 +95,13 @@ set neighbour_distance_um 1.0
 set placed [changed_cells $changes {added resized moved}]
 set nets [signal_nets [instances_near $placed $neighbour_distance_um $neighbour_distance_um]]
 lappend nets {*}[signal_nets [lmap name $placed {[ord::get_db_block] findInst $name}] 1]
-lappend nets {*}[lmap name $realigned {[ord::get_db_block] findNet $name}]
+# A net that the realignment named and then merged away is gone
+foreach name $realigned {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    lappend nets $net
+  }
+}
 set nets [lsort -unique $nets]
 puts "eco: [destroy_wires $nets] of [llength $nets] nets to route again"
 global_route -end_incremental -allow_congestion
