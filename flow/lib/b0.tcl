@@ -160,6 +160,11 @@ proc route_b0 {drc_report rounds} {
     }
   }
   puts "b0: [destroy_wires $nets] signal nets to route again from their guides"
+  if {$::b0_route_fresh_guides} {
+    # New guides for every net from a global route of the whole level
+    global_route -allow_congestion -verbose
+    puts "b0: guides of every net drawn again by a global route of the whole level"
+  }
   # The end iteration is given, since the rounds' limit stays set in the session
   detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64
   set markers [router_markers $drc_report]

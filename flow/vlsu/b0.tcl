@@ -60,5 +60,7 @@ set b0_route_rounds 0
 set b0_mend_route_rounds 1
 set b0_route_iterations 10
 set b0_route_signal_fallback 1
+# The incremental route's guides serve, as in top-b0-eco-3.
+set b0_route_fresh_guides 0
 
 source flow/lib/b0.tcl

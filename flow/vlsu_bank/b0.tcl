@@ -39,11 +39,18 @@ set b0_padding_sites 2
 # bank-a0-route-10, the repair's rounds ended at 352 markers, 132 of them in
 # the channel between the SRAM columns (x 90 to 110 um, y 30 to 60 um),
 # where bank-b0-eco-1's rounds had ended clean on bank-a0-route-7. New cells
-# stay out of 10 um bins over 70% filled, as at the top.
-set b0_route_rounds 1
+# stay out of 10 um bins over 70% filled, as at the top. The repair's route
+# goes to every signal net at once, since its round of the changed nets
+# stopped on an untouched pin without an access point (DRT-1231).
+set b0_route_rounds 0
 set b0_mend_route_rounds 1
 set b0_route_iterations 10
 set b0_route_signal_fallback 1
+# The guides are drawn again by a global route of the whole bank first. From
+# the incremental route's guides, every signal net routed again stalled at
+# exactly 521 markers from the fifth pass to the 64th, most of them in the
+# channel between the SRAM columns on nets that the ECO did not touch.
+set b0_route_fresh_guides 1
 set b0_dense_bin_um 10
 set b0_dense_limit_pct 70
 
