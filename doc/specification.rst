@@ -1052,11 +1052,11 @@ resized (a threshold swap counts as resized) or moved. Removed cells are not exp
 Level        Counted cells of the routed A0 database                      Cells    4%
 ============ ============================================================ ======== ========
 vlsu_bank    7,650 scan flops, 131 clock gates, 8 tie cells, 37,839 other  45,628   1,825
-vlsu         12,676 flops, 1 latch, 198 clock gates, 539 tie cells,        64,720   2,588
-             51,306 other
+vlsu         12,676 flops, 1 latch, 188 clock gates, 539 tie cells,        65,511   2,620
+             52,107 other
 ============ ============================================================ ======== ========
 
-The counts are from runs bank-a0-route-10 and top-a0-route-4, and they are recomputed when
+The counts are from runs bank-a0-route-10 and top-a0-route-6, and they are recomputed when
 A0 is rebuilt. The sign-off goal adds the figures cells_added, cells_resized and
 cells_moved of the frozen check and holds the sum to the 4% figure.
 
