@@ -69,7 +69,9 @@ frozen-b0-cases:
 # B0 ECO stages
 # Each level starts from its routed A0 database, which stays as it is. The ECO repairs
 # hold and transitions on the extracted wires and routes the changed nets, then repairs
-# again what that route left over the limit. The final step fills and extracts. The top
+# again, twice, what the routes left over the limit: on the bank of bank-a0-route-10, whose
+# repair routed every signal net anew, one mend left setup at -18.6 ps and 17 pins over
+# 120 ps. The final step fills and extracts. The top
 # is built on the B0 bank's views and GDS.
 BANK_B0 := $(BUILD)/vlsu_bank_b0
 TOP_B0 := $(BUILD)/vlsu_b0
@@ -103,6 +105,10 @@ $(BANK_B0)/eco.odb: $(BANK)/route/final.odb \
 	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_recheck.log)
 	$(call run,bank b0 mend,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=mend \
 	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_mend.log)
+	$(call run,bank b0 recheck 2,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=recheck \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_recheck2.log)
+	$(call run,bank b0 mend 2,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=mend \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_mend2.log)
 
 $(BANK_B0)/route/final.odb $(BANK_B0)/route/final.def $(BANK_B0)/route/final.v $(BANK_B0)/route/final.spef &: $(BANK_B0)/eco.odb
 	$(call run,bank b0 final,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=final \
@@ -143,6 +149,10 @@ $(TOP_B0)/eco.odb: $(TOP)/route/final.odb $(BANK_B0_VIEWS) \
 	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_recheck.log)
 	$(call run,top b0 mend,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=mend \
 	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_mend.log)
+	$(call run,top b0 recheck 2,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=recheck \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_recheck2.log)
+	$(call run,top b0 mend 2,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=mend \
+	  $(call b0_session,flow/vlsu/b0.tcl,$(TOP_B0)/logs/b0_mend2.log)
 
 $(TOP_B0)/route/final.odb $(TOP_B0)/route/final.def $(TOP_B0)/route/final.v $(TOP_B0)/route/final.spef &: $(TOP_B0)/eco.odb
 	$(call run,top b0 final,$(TOP_B0)) $(top_b0_env) SDC_FILE=$(TOP_SDC) STEP=final \
