@@ -10,52 +10,54 @@ order to the register file, eight elements a cycle. The block is built in ASAP7 
 at SS, 0.63 V, 100 C, as two levels: the bank partition `vlsu_bank`, hardened once and
 placed four times, and the top `vlsu`.
 
-The design is **not signed off**. The bank is signed off: run bank-a0-route-7, rebuilt by
-make from commit 15ece85, gives SIGNOFF PASS. The top of run top-a0-route-4 was built on that
-bank from the same commit, with its GDS merged by the step of commit c1ac2ca. It passes every
-sign-off check but the static IR drop, which the command reports at one node of each bank
-copy and which stays on the pending list as a fault of the analysis. The own checks miss the
-skew across the hierarchy at SS (117.1 ps against 100 ps) and the hold-cell area of both
-levels. Revision B0 is made by an ECO script on the routed A0 databases. The bank's B0 misses
-one clock-pin transition that only A0's tree can mend, and the top's B0 has not been run to
-the end. Each miss is listed in `signoff/pending`.
+The design is **not signed off**. The bank is signed off: run bank-a0-route-10, built by
+make from commit 27ad58a, gives SIGNOFF PASS. The top of run top-a0-route-6 was built on
+that bank (flow of commits 5d8b8c0 and f379abe). It passes every sign-off check but the
+static IR drop, which the command reports at one node of each bank copy and which stays on
+the pending list as a fault of the analysis. Flat timing and skew across the hierarchy pass
+at SS and FF. The own checks miss the top's hold-cell area (9.08%). Revision B0 is made by
+an ECO script on the routed A0 databases. The bank's B0 routes clean but leaves 15 pins over
+its 120 ps transition limit (bank-b0-eco-4). The top's B0 stage has reached GDS and timing on
+the previous A0 top (top-b0-eco-3), and is being run on the present one. Each miss is listed
+in `signoff/pending`.
 
 <img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
 ## Targets and results
 
 Figures come from the runs named, whose records in `runs/` give the details, and from the
-commits named there. A0 is bank-a0-route-7 and top-a0-route-4, and B0 is bank-b0-eco-1.
+commits named there. A0 is bank-a0-route-10 and top-a0-route-6, and B0 is bank-b0-eco-4.
 Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Bank setup at SS, routed | WNS 0 | +21.9 ps (estimate) | +23.8 ps (estimate) |
-| Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +9.1 ps (estimate) | +3.8 ps with 10 ps uncertainty (estimate) |
-| Top setup at SS, routed | WNS 0 | 0.0 ps at the lock-up latch of chain 7, which borrows; +27.8 ps past it | not run yet |
-| Top hold at FF, routed | 0 | +6.3 ps | not run yet |
-| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +6.3 ps | not run |
-| Skew across the hierarchy | at most 100 ps | 117.1 ps at SS, 82.3 ps at FF | not run |
-| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: one clock pin at 126.6 ps; top: not run yet |
+| Bank setup at SS, routed | WNS 0 | +26.4 ps (estimate) | +13.1 ps (estimate) |
+| Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.6 and 6.0 ps), the next at 7.0 ps | +3.2 ps with 10 ps uncertainty (estimate) |
+| Top setup at SS, routed | WNS 0 | +5.6 ps | top-b0-eco-3 (earlier A0 top): 0.0 ps at the lock-up latch, which borrows |
+| Top hold at FF, routed | 0 | +5.6 ps | top-b0-eco-3: +4.1 ps with 10 ps uncertainty |
+| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +5.1 ps | not run |
+| Skew across the hierarchy | at most 100 ps | 89.9 ps at SS, 52.6 ps at FF | as A0 (trees frozen); not run |
+| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: 15 pins over, worst 164.3 ps; top-b0-eco-3: none over (119.2 ps) |
 | Clock pins at TT, port-register spread | 60 ps, the port budget | pass at both levels | as A0 (tree frozen) |
-| Bank register spread | at most 50 ps | 76.0 ps at SS (266.7 to 342.7 ps) | as A0 |
-| Bank cells | 26,000 first estimate | 34,755 at synthesis, 44,552 routed (ENTRIES 24) | 45,100 |
-| Top cells | 19,000 first estimate | 45,073 at synthesis, 64,720 routed | not run yet |
-| Bank utilization | 56% within 2 points | 57.1% routed | 57.4% |
+| Bank register spread | at most 50 ps | 56.1 ps at SS (276.2 to 332.3 ps) | as A0 |
+| Top register spread | at most 50 ps | 89.9 ps at SS (523.7 to 613.6 ps) | as A0 |
+| Bank cells | 26,000 first estimate | 34,755 at synthesis, 45,628 routed (ENTRIES 24) | 46,416 |
+| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,511 routed | top-b0-eco-3: 65,497 |
+| Bank utilization | 56% within 2 points | 56.5% routed | 57.1% |
 | Bank outline | die at most 17,200 um2 | 130.0 x 129.6 um, 16,852 um2 | as A0 |
 | Top outline | die at most 106,000 um2 | 188.4 x 548.6 um, 103,337 um2 | as A0 |
 | Channels between banks | at most 10 um | 8.64 um | as A0 |
-| SLVT share | at most 28% of cells a level | 1.4% bank, 0.4% top | 2.1% bank, not run yet |
-| Hold-cell area | under 8% of cell area | 8.18% bank, 8.46% top | 8.13% bank, not run yet |
-| Changed cells | at most 4% | | bank 847 of 44,552 (1.9%), top not run yet |
-| IR drop | 1% bank, 2% top, 3% in all | bank 0.74%; top 3.43% at the bank copies as the command draws them, 1.25% with each bank's current along its pins (own check), 1.35% at the reorder SRAMs | bank 0.73%; top not run yet |
-| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, frozen items unchanged, SIGNOFF OPEN on the clock pin |
+| SLVT share | at most 28% of cells a level | 1.1% bank, 0.3% top | 1.9% bank; top-b0-eco-3: 1.8% |
+| Hold-cell area | under 8% of cell area | 7.11% bank, 9.08% top | 7.05% bank |
+| Changed cells | at most 4% | | bank 1,129 of 45,628 (2.5%); top-b0-eco-3: 1,586 of 64,720 (2.5%) |
+| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank: see its sign-off run |
+| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: frozen items unchanged (own check) |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
 | 64-element retire | 8 cycles | 8 | same RTL |
 | One-line byte gather | at most 32 cycles | 27 | same RTL |
-| Line and branch coverage, mutants | 90% each; 26 of 30 and 14 of 20 | pass at both levels | bank: pass |
-| Scan shift through every chain | passes | passes on both routed levels (top: 8 chains, 43,272 flops, 3,879 to 5,631 a chain) | not run |
+| Line and branch coverage, mutants | 90% each; 26 of 30 and 14 of 20 | pass at both levels | same RTL |
+| Scan shift through every chain | passes | passes on the routed bank (8 chains, 7,650 flops); top: see top-a0-route-6 | not run |
 | Control outputs known after reset (four-state) | none unknown | none at either level | same RTL |
 
 ## Status
@@ -67,29 +69,29 @@ Closed:
 - The self-checking bench, coverage and mutants at both levels, in CI.
 - Constraints by mode (func, scan) for both levels, and B0's read after them.
 - The whole flow in make for both levels from synthesis to GDS and the bank's views, and the
-  bank's B0 ECO (`make bank-b0`). Make reruns a stage only when its inputs' content changes.
-- The bank: SIGNOFF PASS (bank-a0-route-7).
+  B0 ECO of each level (`make bank-b0`, `make top-b0`). Make reruns a stage when its inputs'
+  content changes, the level's setup script included (commit 27ad58a).
+- The bank: SIGNOFF PASS (bank-a0-route-10), with its hold cells at 7.11% (BUFx2).
 - At the top: setup, hold, transition, clock pins and port skew, equivalence, RTL names,
-  DRC, LVS and the levels check (top-a0-route-4).
+  DRC, LVS and the levels check (top-a0-route-6).
+- Flat timing and skew across the hierarchy at SS and FF, with the bank pins aligned on the
+  extracted wires in the top's ECO (top-a0-route-6).
 - Placement pictures of both levels with units and macros marked (`make pictures`).
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
 - Static IR drop at the top, as the command draws each bank's current at one node (pending,
-  'tool:'). An own analysis with the bank's current spread along its pins stands in.
-- Skew across the hierarchy at SS, 117.1 ps. The clock stage aligned the bank pins on
-  estimated wires, and extraction left their means 16 ps early to 25 ps late. Aligning them
-  on the extracted wires gave 92.9 ps on a scratch copy, at a cost of 0.6 ps of flat hold on
-  bank 3's inputs, so that step is not in the flow yet (top-a0-route-4).
-- Hold cells over 8% at both levels (8.18% and 8.46%). bank-a0-route-8 shows BUFx2 at
-  6.37%, with a larger margin still needed.
-- The bank's register spread (76 ps against its 50 ps) and its one clock pin over B0's
-  120 ps, both from one late leaf at the east edge.
-- B0 at the top (`make top-b0`), whose route of the changed nets stopped at 2,461 router
-  markers (top-b0-eco-1). The bank's B0 gives SIGNOFF OPEN, open only on its one frozen
-  clock pin (bank-b0-eco-1).
-- The hand-off set of B0 (`make handoff-b0`) waits for the top's B0. A0's set is built by
-  `make handoff-a0` (commit 0277d65). Release 1.0 has not been made.
+  'tool:'; tried again on top-a0-route-6 with the same result). An own analysis with the
+  bank's current spread along its pins stands in.
+- Hold cells at the top, 9.08% (top-a0-route-6). BUFx2 in their place took 10.04% at the
+  clock stage (top-a0-route-5).
+- The split of the skew budget: the bank's registers spread 56.1 ps and the top's 89.9 ps
+  at SS, against 50 ps each, although the whole meets its 100 ps.
+- The bank's hold margin: two scan inputs are under the 6 ps kept for flat timing (4.6 and
+  6.0 ps); flat hold at FF is +5.1 ps there.
+- B0 of the bank misses its transition limit on 15 pins (bank-b0-eco-4), after three
+  routes of its ECO on the new A0 bank. B0 of the top on top-a0-route-6, the B0 sign-off
+  runs, flat timing of B0, the hand-off set of B0 and release 1.0.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
@@ -122,7 +124,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `make signoff` | both levels built to GDS and views, `signoff run` on each, then the own checks |
 | `make checks-cases`, `make own-checks-cases`, `make frozen-b0-cases`, `make ir-banks-cases` | the bad inputs on which each own check must fail |
 | `make bank-b0`, `make top-b0` | revision B0 of each level by ECO on a copy of its routed A0 database, to GDS, timing reports and (bank) views |
-| `make signoff-b0`, `make frozen-b0` | `signoff run` of both B0 configurations with the level and frozen checks, once the B0 databases exist |
+| `make signoff-b0`, `make frozen-b0`, `make own-checks-b0` | `signoff run` of both B0 configurations with the level and frozen checks and flat timing under B0's constraints, once the B0 databases exist |
 | `make handoff-a0`, `make handoff-b0` | each revision's hand-off set in `build/handoff`, with a checksum manifest |
 | `make ir-banks` | the top's static drop with each bank's current along its pins (part of `make own-checks-top`) |
 | `make pictures` | the placement pictures of both levels in `runs/` (needs the klayout Python module of the system's klayout package) |
