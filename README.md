@@ -32,7 +32,7 @@ Figures that rest on the typical-only SRAM model are estimates.
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
 | Bank setup at SS, routed | WNS 0 | +26.4 ps (estimate) | +13.1 ps (estimate) |
-| Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.6 and 6.0 ps), the next at 7.0 ps | +3.2 ps with 10 ps uncertainty (estimate) |
+| Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.64 and 5.97 ps), the next at 7.04 ps | +3.2 ps with 10 ps uncertainty (estimate) |
 | Top setup at SS, routed | WNS 0 | +5.6 ps | top-b0-eco-3 (earlier A0 top): 0.0 ps at the lock-up latch, which borrows |
 | Top hold at FF, routed | 0 | +5.6 ps | top-b0-eco-3: +4.1 ps with 10 ps uncertainty |
 | Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +5.1 ps | not run |
@@ -87,8 +87,8 @@ Open:
   clock stage (top-a0-route-5).
 - The split of the skew budget: the bank's registers spread 56.1 ps and the top's 89.9 ps
   at SS, against 50 ps each, although the whole meets its 100 ps.
-- The bank's hold margin: two scan inputs are under the 6 ps kept for flat timing (4.6 and
-  6.0 ps); flat hold at FF is +5.1 ps there.
+- The bank's hold margin: two scan inputs are under the 6 ps kept for flat timing (4.64 and
+  5.97 ps); flat hold at FF is +5.1 ps there.
 - B0 of the bank misses its transition limit on 15 pins (bank-b0-eco-4), after three
   routes of its ECO on the new A0 bank. B0 of the top on top-a0-route-6, the B0 sign-off
   runs, flat timing of B0, the hand-off set of B0 and release 1.0.
