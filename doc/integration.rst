@@ -142,9 +142,9 @@ clocks on their ports with no offset between them and times them as synchronous 
 configuration and status cross between them without synchronizers. Any offset that the
 chip puts between an edge of axi_clk and the matching edge of clk at the two ports comes
 out of the slack of the paths between the domains. The paths that axi_clk captures, from
-either clock, have +373.3 ps of setup slack at SS and +11.7 ps of hold slack at FF, and
-those that clk captures +27.8 ps and +6.3 ps past the lock-up latch, whose 0 ps is borrowed
-time (hand-off timing reports of run top-a0-route-4).
+either clock, have +373.7 ps of setup slack at SS and +12.1 ps of hold slack at FF, and
+those that clk captures +5.6 ps at the lock-up latch of chain 7 (+20.8 ps at the next
+endpoint) and +5.6 ps (hand-off timing reports of run top-a0-route-6).
 
 The AXI4-Lite master must launch and capture on axi_clk, or on clk at the edges where
 axi_clk rises. In the scan mode clk and axi_clk both run at 10 ns, in phase, so the chip's
@@ -153,8 +153,8 @@ divider must be bypassed or the tester must drive axi_clk directly.
 The top delivers clk to each bank early by the bank's insertion delay, so that the banks'
 registers and the top's are clocked together. The plan puts the top's clk registers about
 550 ps behind the clk port at SS. The measured insertion delay of the block, from the clk
-port to the mean arrival at the top's registers, is 569.1 ps at SS and 345.4 ps at FF, and
-axi_clk reaches its registers at 605.3 ps and 351.7 ps (run top-a0-route-4). Setup uncertainty is 30 ps, and hold uncertainty is 5 ps in A0 and 10 ps in B0. The
+port to the mean arrival at the top's registers, is 567.1 ps at SS and 343.3 ps at FF, and
+axi_clk reaches its registers at 605.8 ps and 351.9 ps (run top-a0-route-6). Setup uncertainty is 30 ps, and hold uncertainty is 5 ps in A0 and 10 ps in B0. The
 chip's own skew to the block's clock ports is outside these figures.
 
 Resets
@@ -305,10 +305,10 @@ Power
 The static IR-drop limit is 3% per rail, counted from the block's M9 pins, and the two
 levels' shares add because their drops add. The chip's drop down to the M9 pins is outside
 it. The analysis assumes 1.5 mW for each of the 40 SRAMs (60 mW), and the standard cells'
-power comes from the testbench's sustained workload. The measured drop is 0.74% in a bank
-(run bank-a0-route-7). At the top the sign-off analysis hangs each bank's whole current on
-one node of its pin straps and reads 3.43% there, while the project's own analysis, with each
-bank's current spread along its pins, reads at most 1.25% (run top-a0-route-4).
+power comes from the testbench's sustained workload. The measured drop is 0.73% in a bank
+(run bank-a0-route-10). At the top the sign-off analysis hangs each bank's whole current on
+one node of its pin straps and reads 3.44% there, while the project's own analysis, with each
+bank's current spread along its pins, reads at most 1.26% (run top-a0-route-6).
 
 Views and hand-off set
 ----------------------
@@ -384,8 +384,9 @@ a load has no parasitics. Each report starts with its WNS, TNS and failing endpo
 lists the 20 worst endpoints and the three worst paths of each clock. The B0 reports come
 from the B0 flow's own timing step, one corner a session, and give setup and hold at each
 corner. The table gives the worst slack of each level's own sign-off run, in which the top
-is timed on the bank's Liberty views (runs bank-a0-route-7, top-a0-route-4 and bank-b0-eco-1). The top's setup figure of 0 ps is the lock-up latch of chain 7, which
-borrows.
+is timed on the bank's Liberty views (runs bank-a0-route-10 and top-a0-route-6; B0 of the
+bank from the timing step of run bank-b0-eco-4, whose sign-off is listed in the run record).
+The top's func setup figure is the lock-up latch of chain 7.
 
 .. list-table::
    :header-rows: 1
@@ -397,20 +398,20 @@ borrows.
      - scan setup at SS
      - scan hold at FF
    * - vlsu_bank A0
-     - +21.9 ps
-     - +9.1 ps
-     - +3,136.3 ps
-     - +9.1 ps
+     - +26.4 ps
+     - +4.6 ps
+     - +3,191.5 ps
+     - +4.6 ps
    * - vlsu A0
-     - 0 ps
-     - +6.3 ps
-     - +4,322.1 ps
-     - +6.3 ps
+     - +5.6 ps
+     - +5.6 ps
+     - +4,322.8 ps
+     - +5.6 ps
    * - vlsu_bank B0
-     - +23.8 ps
-     - +3.8 ps
-     - +3,137.7 ps
-     - +3.8 ps
+     - +13.1 ps
+     - +3.2 ps
+     - +3,199.0 ps
+     - +3.2 ps
    * - vlsu B0
      - not run
      - not run
@@ -451,8 +452,8 @@ floorplan and power connection do not change, and B0's files replace A0's one fo
        power grid
    * - changed cells at each level
      - 
-     - at most 4% (1,782 in the bank and 2,588 at the top), measured 847 in the bank,
-       and not yet at the top
+     - at most 4% (1,825 in the bank and 2,620 at the top), measured 1,129 in the bank
+       (run bank-b0-eco-4) and not yet on the present A0 top
    * - setup at SS and SLVT share
      - WNS at least 0, SLVT at most 28%
      - the same
@@ -464,7 +465,7 @@ floorplan and power connection do not change, and B0's files replace A0's one fo
      - LEVEL.MODE.sdc, then LEVEL.b0.sdc
 
 The 4% figures count the standard cells with signal pins in the routed A0 databases of
-runs bank-a0-route-7 and top-a0-route-4, and they are recomputed when A0 is rebuilt.
+runs bank-a0-route-10 and top-a0-route-6, and they are recomputed when A0 is rebuilt.
 
 What was not checked
 --------------------
