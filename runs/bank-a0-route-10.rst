@@ -60,3 +60,13 @@ Misses
   u_sdata.g_sram[0].sram_waddr[1] at 4.64 ps and entry_mask[122] at
   5.97 ps; the next is 7.04 ps. Extraction took 11.9 ps of the global
   route's 16.5 ps, against the 10 to 10.4 ps of the earlier runs.
+
+Hand-off timing reports
+-----------------------
+
+``make handoff-a0`` wrote the level's timing reports, one session a mode and corner; their first lines::
+
+    vlsu_bank func SS setup: wns 26.4 ps, tns 0.0 ps, 0 of 16960 endpoints failing
+    vlsu_bank func FF hold: wns 4.6 ps, tns 0.0 ps, 0 of 16960 endpoints failing
+    vlsu_bank scan SS setup: wns 3198.1 ps, tns 0.0 ps, 0 of 16960 endpoints failing
+    vlsu_bank scan FF hold: wns 7.0 ps, tns 0.0 ps, 0 of 16960 endpoints failing

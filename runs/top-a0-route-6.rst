@@ -78,3 +78,13 @@ Misses
   top-a0-route-4): the clock stage's repair added 8,720 HB4xp67, more than
   before on the new placement.
 * The static IR drop as the command draws it (pending, 'tool:').
+
+Hand-off timing reports
+-----------------------
+
+``make handoff-a0`` wrote the level's timing reports, one session a mode and corner; their first lines::
+
+    vlsu func SS setup: wns 5.6 ps, tns 0.0 ps, 0 of 29332 endpoints failing
+    vlsu func FF hold: wns 5.6 ps, tns 0.0 ps, 0 of 29332 endpoints failing
+    vlsu scan SS setup: wns 4322.8 ps, tns 0.0 ps, 0 of 29332 endpoints failing
+    vlsu scan FF hold: wns 9.5 ps, tns 0.0 ps, 0 of 29332 endpoints failing
