@@ -62,6 +62,7 @@ databases::
     PASS clock_skew scan FF: clk 46.8 ps over 8493 registers
     PASS ir_banks VDD: worst 8.80 mV (1.26%) at u_bank0 VDD pin (73.13, 544.14); limit 2.0% (14.0 mV)
     PASS ir_banks VSS: worst 7.74 mV (1.11%) at u_rob.g_sram[5].u_sram.u_macro (28.37, 232.18); limit 2.0% (14.0 mV)
+    PASS scan_shift vlsu: 8 chains, 43272 of 43272 scan flops, lengths 3879 to 5631, 5731 shift cycles
 
 The skew across the hierarchy now meets its 100 ps at SS and FF: the banks'
 means lie 11.5 ps early to 9.2 ps late against the top's at SS, where

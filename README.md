@@ -57,7 +57,7 @@ Figures that rest on the typical-only SRAM model are estimates.
 | 64-element retire | 8 cycles | 8 | same RTL |
 | One-line byte gather | at most 32 cycles | 27 | same RTL |
 | Line and branch coverage, mutants | 90% each; 26 of 30 and 14 of 20 | pass at both levels | same RTL |
-| Scan shift through every chain | passes | passes on the routed bank (8 chains, 7,650 flops); top: see top-a0-route-6 | not run |
+| Scan shift through every chain | passes | passes on both routed levels (top: 8 chains, 43,272 flops, 3,879 to 5,631 a chain) | not run |
 | Control outputs known after reset (four-state) | none unknown | none at either level | same RTL |
 
 ## Status
