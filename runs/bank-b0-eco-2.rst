@@ -44,6 +44,13 @@ bank-b0-eco-4 (commits defe71a and 91d0414): fresh guides, two mends
     guides, and the mend, which plans its buffers the same way, found 16
     such nets and mended few of them. No clock pin is over 120 ps.
 
+A scratch mend on the database of bank-b0-eco-4 (flow of commit 82fac6a
+with one added step, not committed) swapped each buffer that drives a pin
+still over the limit for the next larger one. Only four of the drivers were
+buffers (wire23627, wire23700, wire23760 and place12377); the others are
+logic cells and flops, and 14 pins stayed over 120 ps. The step was
+dropped.
+
 Open
 ----
 
