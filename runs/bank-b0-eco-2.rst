@@ -44,6 +44,16 @@ bank-b0-eco-4 (commits defe71a and 91d0414): fresh guides, two mends
     guides, and the mend, which plans its buffers the same way, found 16
     such nets and mended few of them. No clock pin is over 120 ps.
 
+Sign-off of bank-b0-eco-4 (``signoff run signoff/vlsu_bank_b0.toml
+--record``)::
+
+    SIGNOFF OPEN vlsu_bank_b0 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +13.1 ps, hold +3.2 ps, 1,129 changed cells against the goal of
+1,825, power 58.0 mW. The frozen items and the goal pass. The own checks
+pass: hold cells 7.05%, SLVT 1.91%, utilization 57.06%, and registers,
+SRAMs and supply wiring as in A0.
+
 A scratch mend on the database of bank-b0-eco-4 (flow of commit 82fac6a
 with one added step, not committed) swapped each buffer that drives a pin
 still over the limit for the next larger one. Only four of the drivers were
