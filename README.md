@@ -17,41 +17,42 @@ static IR drop, which the command reports at one node of each bank copy and whic
 the pending list as a fault of the analysis. Flat timing and skew across the hierarchy pass
 at SS and FF. The own checks miss the top's hold-cell area (9.08%). Revision B0 is made by
 an ECO script on the routed A0 databases. The bank's B0 routes clean but leaves 15 pins over
-its 120 ps transition limit (bank-b0-eco-4). The top's B0 stage has reached GDS and timing on
-the previous A0 top (top-b0-eco-3), and is being run on the present one. Each miss is listed
-in `signoff/pending`.
+its 120 ps transition limit (bank-b0-eco-4), so its sign-off is OPEN on electrical. The
+top's B0 (top-b0-eco-4) routes clean and meets setup, hold and transition under B0's limits
+with 2.5% of its cells changed. Each miss is listed in `signoff/pending`.
 
 <img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
 ## Targets and results
 
 Figures come from the runs named, whose records in `runs/` give the details, and from the
-commits named there. A0 is bank-a0-route-10 and top-a0-route-6, and B0 is bank-b0-eco-4.
+commits named there. A0 is bank-a0-route-10 and top-a0-route-6, and B0 is bank-b0-eco-4 and
+top-b0-eco-4.
 Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
 | Bank setup at SS, routed | WNS 0 | +26.4 ps (estimate) | +13.1 ps (estimate) |
 | Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.64 and 5.97 ps), the next at 7.04 ps | +3.2 ps with 10 ps uncertainty (estimate) |
-| Top setup at SS, routed | WNS 0 | +5.6 ps | top-b0-eco-3 (earlier A0 top): 0.0 ps at the lock-up latch, which borrows |
-| Top hold at FF, routed | 0 | +5.6 ps | top-b0-eco-3: +4.1 ps with 10 ps uncertainty |
+| Top setup at SS, routed | WNS 0 | +5.6 ps | +11.5 ps (top-b0-eco-4) |
+| Top hold at FF, routed | 0 | +5.6 ps | +4.3 ps with 10 ps uncertainty |
 | Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +5.1 ps | not run |
 | Skew across the hierarchy | at most 100 ps | 89.9 ps at SS, 52.6 ps at FF | as A0 (trees frozen); not run |
-| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: 15 pins over, worst 164.3 ps; top-b0-eco-3: none over (119.2 ps) |
+| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: 15 pins over, worst 164.3 ps; top: none over (119.9 ps) |
 | Clock pins at TT, port-register spread | 60 ps, the port budget | pass at both levels | as A0 (tree frozen) |
 | Bank register spread | at most 50 ps | 56.1 ps at SS (276.2 to 332.3 ps) | as A0 |
 | Top register spread | at most 50 ps | 89.9 ps at SS (523.7 to 613.6 ps) | as A0 |
 | Bank cells | 26,000 first estimate | 34,755 at synthesis, 45,628 routed (ENTRIES 24) | 46,416 |
-| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,511 routed | top-b0-eco-3: 65,497 |
+| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,511 routed | 66,352 |
 | Bank utilization | 56% within 2 points | 56.5% routed | 57.1% |
 | Bank outline | die at most 17,200 um2 | 130.0 x 129.6 um, 16,852 um2 | as A0 |
 | Top outline | die at most 106,000 um2 | 188.4 x 548.6 um, 103,337 um2 | as A0 |
 | Channels between banks | at most 10 um | 8.64 um | as A0 |
-| SLVT share | at most 28% of cells a level | 1.1% bank, 0.3% top | 1.9% bank; top-b0-eco-3: 1.8% |
-| Hold-cell area | under 8% of cell area | 7.11% bank, 9.08% top | 7.05% bank |
-| Changed cells | at most 4% | | bank 1,129 of 45,628 (2.5%); top-b0-eco-3: 1,586 of 64,720 (2.5%) |
-| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank: see its sign-off run |
-| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: frozen items unchanged (own check) |
+| SLVT share | at most 28% of cells a level | 1.1% bank, 0.3% top | 1.9% bank, 1.7% top |
+| Hold-cell area | under 8% of cell area | 7.11% bank, 9.08% top | 7.05% bank, 9.05% top |
+| Changed cells | at most 4% | | bank 1,129 of 45,628 (2.5%), top 1,623 of 65,511 (2.5%) |
+| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank 0.73%; top: see its sign-off run |
+| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, frozen items unchanged; SIGNOFF OPEN on electrical. Top: frozen items unchanged (own check) |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
 | 64-element retire | 8 cycles | 8 | same RTL |
@@ -90,8 +91,9 @@ Open:
 - The bank's hold margin: two scan inputs are under the 6 ps kept for flat timing (4.64 and
   5.97 ps); flat hold at FF is +5.1 ps there.
 - B0 of the bank misses its transition limit on 15 pins (bank-b0-eco-4), after three
-  routes of its ECO on the new A0 bank. B0 of the top on top-a0-route-6, the B0 sign-off
-  runs, flat timing of B0, the hand-off set of B0 and release 1.0.
+  routes of its ECO on the new A0 bank: the fresh guides that its route needed made nets
+  longer than the repair had planned. Hold cells of the B0 top, 9.05%, from A0.
+- The B0 top's sign-off run, flat timing of B0, the hand-off set of B0 and release 1.0.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
