@@ -32,6 +32,7 @@ Timing, one corner a session on the extracted wires
     b0_func_SS: setup wns 11.5 tns 0.0 ps, hold wns 15.1 tns 0.0 ps, worst transition 119.9 ps against 120, 0 pins over their transition limit, SLVT 1.66% of 66352 cells, 9260 hold cells (9.05% of cell area 10408 um2)
     b0_func_FF: setup wns 159.7 tns 0.0 ps, hold wns 4.3 tns 0.0 ps, worst transition 110.9 ps against 120, 0 pins over their transition limit, SLVT 1.66% of 66352 cells, 9260 hold cells (9.05% of cell area 10408 um2)
     b0_scan_FF: setup wns 4604.2 tns 0.0 ps, hold wns 4.6 tns 0.0 ps, worst transition 110.9 ps against 120, 0 pins over their transition limit, SLVT 1.66% of 66352 cells, 9260 hold cells (9.05% of cell area 10408 um2)
+    b0_scan_SS: setup wns 4322.5 tns 0.0 ps, hold wns 22.2 tns 0.0 ps, worst transition 119.9 ps against 120, 0 pins over their transition limit, SLVT 1.66% of 66352 cells, 9260 hold cells (9.05% of cell area 10408 um2)
 
 =============================== ====================== ======================
 Top, extracted                  A0 (top-a0-route-6)    B0 (this run)
@@ -55,3 +56,10 @@ Own checks
     PASS channels: nearest copy u_bank0 8.64 um, u_bank1 8.64 um, u_bank2 8.64 um, u_bank3 8.64 um; at most 10.0 um
     PASS slvt: 1099 of 66352 cells SLVT (1.66%), 27078 LVT, 38175 RVT; at most 28%
     FAIL hold_buffers: hold buffers 9.05% of the cell area, not under 8%; 9260 hold buffers (instances named holdN by repair_timing -hold), 942.3 of 10407.8 um2 (9.05%)
+
+Hand-off set
+------------
+
+``make handoff-b0`` collected B0's set from this run and bank-b0-eco-4: 27
+files with a checksum manifest in build/handoff/b0. The bank in it is not
+signed off (OPEN on electrical).

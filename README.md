@@ -77,6 +77,8 @@ Closed:
   DRC, LVS and the levels check (top-a0-route-6).
 - Flat timing and skew across the hierarchy at SS and FF, with the bank pins aligned on the
   extracted wires in the top's ECO (top-a0-route-6).
+- The hand-off sets of both revisions: `make handoff-a0` (25 files, from bank-a0-route-10 and
+  top-a0-route-6) and `make handoff-b0` (27 files, from bank-b0-eco-4 and top-b0-eco-4).
 - Placement pictures of both levels with units and macros marked (`make pictures`).
 - The project's own checks, each seen to fail on a bad input.
 
@@ -93,7 +95,7 @@ Open:
 - B0 of the bank misses its transition limit on 15 pins (bank-b0-eco-4), after three
   routes of its ECO on the new A0 bank: the fresh guides that its route needed made nets
   longer than the repair had planned. Hold cells of the B0 top, 9.05%, from A0.
-- The B0 top's sign-off run, flat timing of B0, the hand-off set of B0 and release 1.0.
+- The B0 top's sign-off run, flat timing of B0, and release 1.0.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
