@@ -11,6 +11,11 @@ top-final``). Against top-a0-route-4 the flow has:
   one fewer, bank 1 two fewer, bank 3 one more), and the paths into the
   banks repaired against 17 ps of hold uncertainty at their clock pins.
 
+The placement picture ``top-a0-floorplan.png`` (``make top-picture``) is
+of this run's placed database: the address generator (orange) fills the
+strip beside the sequencer's pins, where the B0 ECO later found its densest
+bins.
+
 Stages
 ------
 
