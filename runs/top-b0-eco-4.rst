@@ -63,3 +63,44 @@ Hand-off set
 ``make handoff-b0`` collected B0's set from this run and bank-b0-eco-4: 27
 files with a checksum manifest in build/handoff/b0. The bank in it is not
 signed off (OPEN on electrical).
+
+Sign-off
+--------
+
+``signoff run signoff/vlsu_b0.toml --record`` on this database, with the
+bank of bank-b0-eco-4::
+
+    SIGNOFF FAIL vlsu_b0 (not signed off): 27 passed; failed: macros, ir; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Setup +11.5 ps, hold +4.3 ps, 1,623 changed cells against the goal of
+2,620, the frozen items, DRC, LVS, equivalence, electrical and clocks pass.
+What failed:
+
+* ir: 3.45% on VDD at u_bank0 and 3.04% on VSS at u_bank1, at the one
+  node on which the analysis hangs each bank copy's current, as in A0. Its
+  pending row was written while the run went on, so the run counted it as
+  a failure.
+* macros: the B0 bank's abstract differs from A0's, which the top's layout
+  was made with and keeps. Its obstructions on M1 to M6 and on the
+  threshold layers begin at y 1.723 um instead of 2.029 um: the fresh
+  global route of the bank's ECO put wires into that band. DRC and LVS of
+  the merged GDS pass. A route of the bank's ECO held to A0's abstract
+  would mend it.
+* levels (open): the B0 bank's own run is OPEN.
+
+Flat timing under B0's constraints
+----------------------------------
+
+``make own-checks-b0`` with the netlists and parasitics of both B0 sign-off
+runs::
+
+    PASS flat_timing func SS: setup WNS 13.3 ps (u_bank1/u_sdata.g_sram[1].sram_wdata[6]$_DFF_P_/D), hold WNS 15.1 ps
+    PASS clock_skew func SS: clk 91.0 ps over 43224 registers
+    PASS flat_timing func FF: setup WNS 176.1 ps (scan_lockup_clk/D), hold WNS 3.2 ps (u_bank2/response_data[114]$_DFF_P_/SI)
+    PASS clock_skew func FF: clk 52.4 ps over 43224 registers
+    PASS flat_timing scan SS: setup WNS 4322.5 ps, hold WNS 22.2 ps
+    PASS clock_skew scan SS: clk 89.7 ps over 8493 registers
+    PASS flat_timing scan FF: setup WNS 4610.7 ps, hold WNS 3.2 ps (u_bank2/response_data[114]$_DFF_P_/SI)
+    PASS clock_skew scan FF: clk 47.5 ps over 8493 registers
+
+Hold here includes B0's 10 ps of uncertainty.

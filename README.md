@@ -19,7 +19,9 @@ at SS and FF. The own checks miss the top's hold-cell area (9.08%). Revision B0 
 an ECO script on the routed A0 databases. The bank's B0 routes clean but leaves 15 pins over
 its 120 ps transition limit (bank-b0-eco-4), so its sign-off is OPEN on electrical. The
 top's B0 (top-b0-eco-4) routes clean and meets setup, hold and transition under B0's limits
-with 2.5% of its cells changed. Each miss is listed in `signoff/pending`.
+with 2.5% of its cells changed, and flat timing of B0 passes; its sign-off fails on the IR
+row that A0 also has and on the B0 bank's abstract, which its ECO's fresh global route
+widened. Each miss is listed in `signoff/pending`.
 
 <img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
@@ -36,8 +38,8 @@ Figures that rest on the typical-only SRAM model are estimates.
 | Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.64 and 5.97 ps), the next at 7.04 ps | +3.2 ps with 10 ps uncertainty (estimate) |
 | Top setup at SS, routed | WNS 0 | +5.6 ps | +11.5 ps (top-b0-eco-4) |
 | Top hold at FF, routed | 0 | +5.6 ps | +4.3 ps with 10 ps uncertainty |
-| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +5.1 ps | not run |
-| Skew across the hierarchy | at most 100 ps | 89.9 ps at SS, 52.6 ps at FF | as A0 (trees frozen); not run |
+| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +5.1 ps | pass; hold at FF +3.2 ps with 10 ps uncertainty |
+| Skew across the hierarchy | at most 100 ps | 89.9 ps at SS, 52.6 ps at FF | 91.0 ps at SS, 52.4 ps at FF |
 | Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: 15 pins over, worst 164.3 ps; top: none over (119.9 ps) |
 | Clock pins at TT, port-register spread | 60 ps, the port budget | pass at both levels | as A0 (tree frozen) |
 | Bank register spread | at most 50 ps | 56.1 ps at SS (276.2 to 332.3 ps) | as A0 |
@@ -51,8 +53,8 @@ Figures that rest on the typical-only SRAM model are estimates.
 | SLVT share | at most 28% of cells a level | 1.1% bank, 0.3% top | 1.9% bank, 1.7% top |
 | Hold-cell area | under 8% of cell area | 7.11% bank, 9.08% top | 7.05% bank, 9.05% top |
 | Changed cells | at most 4% | | bank 1,129 of 45,628 (2.5%), top 1,623 of 65,511 (2.5%) |
-| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank 0.73%; top: see its sign-off run |
-| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, frozen items unchanged; SIGNOFF OPEN on electrical. Top: frozen items unchanged (own check) |
+| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank 0.73%; top 3.45% as the command draws it |
+| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, SIGNOFF OPEN on electrical. Top: DRC, LVS, equivalence pass; the B0 bank's abstract differs from A0's (macros); SIGNOFF FAIL on macros and ir |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
 | 64-element retire | 8 cycles | 8 | same RTL |
@@ -95,7 +97,8 @@ Open:
 - B0 of the bank misses its transition limit on 15 pins (bank-b0-eco-4), after three
   routes of its ECO on the new A0 bank: the fresh guides that its route needed made nets
   longer than the repair had planned. Hold cells of the B0 top, 9.05%, from A0.
-- The B0 top's sign-off run, flat timing of B0, and release 1.0.
+- The B0 top's abstract item (macros): the B0 bank's route must keep to A0's abstract.
+- Release 1.0, since neither revision is signed off at the top.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
