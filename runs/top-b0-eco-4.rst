@@ -88,6 +88,12 @@ What failed:
   would mend it.
 * levels (open): the B0 bank's own run is OPEN.
 
+A second whole run (``signoff run signoff/vlsu_b0.toml --out
+build/signoff/vlsu_b0_2``), once the pending rows for ir and macros stood,
+read the same items::
+
+    SIGNOFF OPEN vlsu_b0 (not signed off): 28 passed; open: macros, ir, levels; not applicable: antenna, rebuilt, faults
+
 Flat timing under B0's constraints
 ----------------------------------
 

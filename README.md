@@ -19,9 +19,9 @@ at SS and FF. The own checks miss the top's hold-cell area (9.08%). Revision B0 
 an ECO script on the routed A0 databases. The bank's B0 routes clean but leaves 15 pins over
 its 120 ps transition limit (bank-b0-eco-4), so its sign-off is OPEN on electrical. The
 top's B0 (top-b0-eco-4) routes clean and meets setup, hold and transition under B0's limits
-with 2.5% of its cells changed, and flat timing of B0 passes; its sign-off fails on the IR
-row that A0 also has and on the B0 bank's abstract, which its ECO's fresh global route
-widened. Each miss is listed in `signoff/pending`.
+with 2.5% of its cells changed, and flat timing of B0 passes. Its sign-off is OPEN on the IR
+row that A0 also has, on the B0 bank's abstract, which the bank ECO's fresh global route
+widened, and on the B0 bank's own verdict. Each miss is listed in `signoff/pending`.
 
 <img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
@@ -54,7 +54,7 @@ Figures that rest on the typical-only SRAM model are estimates.
 | Hold-cell area | under 8% of cell area | 7.11% bank, 9.08% top | 7.05% bank, 9.05% top |
 | Changed cells | at most 4% | | bank 1,129 of 45,628 (2.5%), top 1,623 of 65,511 (2.5%) |
 | IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank 0.73%; top 3.45% as the command draws it |
-| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, SIGNOFF OPEN on electrical. Top: DRC, LVS, equivalence pass; the B0 bank's abstract differs from A0's (macros); SIGNOFF FAIL on macros and ir |
+| DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | bank: pass, SIGNOFF OPEN on electrical. Top: DRC, LVS, equivalence pass; the B0 bank's abstract differs from A0's (macros); SIGNOFF OPEN on macros, ir and levels |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
 | 64-element retire | 8 cycles | 8 | same RTL |
