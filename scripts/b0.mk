@@ -84,7 +84,8 @@ BANK_B0_VIEWS := $(BANK_B0)/views/vlsu_bank.lef $(BANK_B0)/views/vlsu_bank_ss.li
 	$(BANK_B0)/views/vlsu_bank_tt.lib
 
 # Environment of a level's B0 sessions: level directory, A0 database, mode constraints
-bank_b0_env = env BUILD_DIR=$(BANK_B0) START_ODB=$(BANK)/route/final.odb B0_SDC=$(BANK_B0_SDC)
+bank_b0_env = env BUILD_DIR=$(BANK_B0) START_ODB=$(BANK)/route/final.odb B0_SDC=$(BANK_B0_SDC) \
+	  A0_ABSTRACT=$(BANK)/views/vlsu_bank.lef
 top_b0_env = env BUILD_DIR=$(TOP_B0) START_ODB=$(TOP)/route/final.odb B0_SDC=$(TOP_B0_SDC) BANK_DIR=$(BANK_B0)
 
 # One OpenROAD session of a B0 step, logged under the level's logs/
@@ -95,7 +96,7 @@ b0_session = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1 || (tail -20 $(2); ex
 bank-b0: $(BANK_B0)/final/vlsu_bank.gds $(BANK_B0_VIEWS) $(BANK_B0)/reports/b0_func_SS.rpt \
 	  $(BANK_B0)/reports/b0_func_FF.rpt $(BANK_B0)/reports/b0_scan_SS.rpt $(BANK_B0)/reports/b0_scan_FF.rpt
 
-$(BANK_B0)/eco.odb: $(BANK)/route/final.odb \
+$(BANK_B0)/eco.odb: $(BANK)/route/final.odb $(BANK)/views/vlsu_bank.lef \
 	  $(call stamps,flow/vlsu_bank/b0.tcl flow/vlsu_bank/setup.tcl $(B0_LIBRARY) $(BANK_SDC) $(BANK_B0_SDC))
 	$(call run,bank b0 extract,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=extract \
 	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_extract.log)
@@ -103,12 +104,16 @@ $(BANK_B0)/eco.odb: $(BANK)/route/final.odb \
 	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_repair.log)
 	$(call run,bank b0 recheck,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=recheck \
 	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_recheck.log)
-	$(call run,bank b0 mend,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=mend \
+	$(call run,bank b0 mend,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=mend MEND_ROUND=1 \
 	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_mend.log)
 	$(call run,bank b0 recheck 2,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=recheck \
 	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_recheck2.log)
-	$(call run,bank b0 mend 2,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=mend \
+	$(call run,bank b0 mend 2,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=mend MEND_ROUND=2 \
 	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_mend2.log)
+	$(call run,bank b0 recheck 3,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=recheck \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_recheck3.log)
+	$(call run,bank b0 mend 3,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=mend MEND_ROUND=3 \
+	  $(call b0_session,flow/vlsu_bank/b0.tcl,$(BANK_B0)/logs/b0_mend3.log)
 
 $(BANK_B0)/route/final.odb $(BANK_B0)/route/final.def $(BANK_B0)/route/final.v $(BANK_B0)/route/final.spef &: $(BANK_B0)/eco.odb
 	$(call run,bank b0 final,$(BANK_B0)) $(bank_b0_env) SDC_FILE=$(BANK_SDC) STEP=final \

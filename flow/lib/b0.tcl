@@ -94,6 +94,64 @@ proc restore_clock_masters {masters} {
   return $count
 }
 
+# Routing obstructions that keep the B0 route inside the A0 abstract
+# The top's layout was made against the obstructions of the A0 bank's
+# abstract, which B0 keeps. The abstract covers, on each layer, the extent of
+# the A0 bank's shapes; a B0 route that reaches outside it moves the edge of
+# the B0 abstract (bank-b0-eco-4 put 13 nets' M2 and M3 wires below
+# y 2.029 um, where A0 had none). Each routing layer of the A0 abstract's
+# obstructions is blocked where the die lies outside the abstract's rectangle
+# on it. The obstructions are taken out again before a stage is saved, so
+# that the databases and the B0 abstract hold only the design's shapes.
+proc abstract_keep_outs {lef} {
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obs]} {
+    error "no obstructions in the abstract $lef"
+  }
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set layer ""
+  set keep_outs {}
+  foreach line [split $obs "\n"] {
+    if {[regexp {LAYER (\S+) ;} $line -> layer]} {
+      continue
+    }
+    if {![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      continue
+    }
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} {
+      continue
+    }
+    lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] ax1 ay1 ax2 ay2
+    lassign $die_box dx1 dy1 dx2 dy2
+    foreach box [list [list $dx1 $dy1 $dx2 $ay1] [list $dx1 $ay2 $dx2 $dy2] \
+                   [list $dx1 $ay1 $ax1 $ay2] [list $ax2 $ay1 $dx2 $ay2]] {
+      lassign $box bx1 by1 bx2 by2
+      if {$bx2 > $bx1 && $by2 > $by1} {
+        lappend keep_outs [odb::dbObstruction_create $block $tech_layer $bx1 $by1 $bx2 $by2]
+      }
+    }
+  }
+  if {![llength $keep_outs]} {
+    error "the abstract $lef leaves no routing layer's edge to keep"
+  }
+  puts "b0: [llength $keep_outs] routing obstructions keep the route inside the A0 abstract"
+  return $keep_outs
+}
+
+proc remove_keep_outs {} {
+  foreach obstruction $::keep_outs {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::keep_outs {}
+}
+
 # Signal nets named by the router's markers. Clock and supply nets are
 # left out, since the tree and the grid stay as they are.
 proc marker_nets {report} {
@@ -242,6 +300,10 @@ if {$step in {repair mend}} {
   # Every edit from here on marks its nets for the global router. Fillers
   # come out so that new and resized cells find room.
   remove_fillers
+  set ::keep_outs {}
+  if {[info exists ::env(A0_ABSTRACT)]} {
+    set ::keep_outs [abstract_keep_outs $::env(A0_ABSTRACT)]
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -263,7 +325,19 @@ if {$step in {repair mend}} {
   # an estimate, which found most of the long nets of the A0 bank within the
   # limit and left them alone. Its wires are made as slow as the extracted
   # ones meanwhile.
+  # Mend round n plans on wires scaled by the n-th factor of
+  # b0_mend_wire_scale (the last one for later rounds): a net still over the
+  # limit after the route was routed longer than its estimate.
+  # Scaling both resistance and capacitance per micron by s times a wire as
+  # if it were s times as long. Only nets over the limit are planned anew.
   lassign $b0_signal_wire_rc resistance capacitance
+  if {$step eq "mend" && [info exists b0_mend_wire_scale]} {
+    set round [expr {[info exists ::env(MEND_ROUND)] ? $::env(MEND_ROUND) : 1}]
+    set scale [lindex $b0_mend_wire_scale [expr {min($round, [llength $b0_mend_wire_scale]) - 1}]]
+    set resistance [expr {$resistance * $scale}]
+    set capacitance [expr {$capacitance * $scale}]
+    puts "b0: the mend plans on $resistance kohm/um and $capacitance fF/um"
+  }
   set_wire_rc -signal -resistance $resistance -capacitance $capacitance
   unset_case_analysis [get_ports scan_en]
   repair_transitions $slew_margin $cap_margin
@@ -311,9 +385,9 @@ if {$step in {repair mend}} {
   puts "b0: [destroy_wires $nets] of [llength $nets] nets to route again"
   global_route -end_incremental -allow_congestion
   if {[llength $placed]} {
-    save_stage eco_placed
     route_b0 $build_dir/reports/b0_drc.rpt [expr {$step eq "repair" ? $b0_route_rounds : $b0_mend_route_rounds}]
   }
+  remove_keep_outs
   save_stage eco
   exit
 }

@@ -23,6 +23,14 @@ set b0_signal_wire_rc {0.065 0.26}
 # A second repair on the routed and extracted ECO takes the nets that its
 # route left above 95% of the limit.
 set b0_mend_slew_margin 5
+# The nets that bank-b0-eco-4's mends left over the limit were routed 4.5 and
+# 5.4 times their end points' distance (net23692, 145 um for 32; net23619,
+# 128 um for 24, in the channel between the SRAM columns), and the mends,
+# which planned them on an estimate of the direct route, left them as they
+# were. The first mend, which takes the nets that the route of every signal
+# net moved (137 nets in bank-b0-eco-4), plans on three times the wire, and
+# the later ones, which take what is left, on five times.
+set b0_mend_wire_scale {3 5 5}
 
 # Every bank input is registered at its pin, so an input net may take a
 # delay cell like any other.
