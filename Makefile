@@ -177,12 +177,12 @@ $(TOP)/place.odb: $(TOP)/place_global.odb
 	  || (tail -20 $(TOP)/logs/place.log; exit 1)
 
 $(TOP)/cts.odb: $(TOP)/place.odb $(BANK)/views/vlsu_bank_clock.txt $(call stamps,flow/vlsu/setup.tcl flow/vlsu/cts.tcl flow/vlsu/clock_tree.tcl \
-	  flow/vlsu/scan_chains.tcl flow/lib/cts.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow/lib/reorder.tcl)
+	  flow/vlsu/scan_chains.tcl flow/lib/cts.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow/lib/reorder.tcl flow/lib/hold_shrink.tcl)
 	$(call run,top cts,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/cts.tcl > $(TOP)/logs/cts.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/cts.log; exit 1)
 
-$(TOP)/route_global.odb: $(TOP)/cts.odb $(call stamps,flow/vlsu/setup.tcl flow/vlsu/route.tcl flow/lib/route.tcl)
+$(TOP)/route_global.odb: $(TOP)/cts.odb $(call stamps,flow/vlsu/setup.tcl flow/vlsu/route.tcl flow/lib/route.tcl flow/lib/hold_shrink.tcl)
 	$(call run,top route_global,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=global \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route_global.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/route_global.log; exit 1)

@@ -7,6 +7,7 @@ source flow/lib/cts.tcl
 source flow/lib/blocks.tcl
 source flow/lib/scan.tcl
 source flow/lib/reorder.tcl
+source flow/lib/hold_shrink.tcl
 source flow/vlsu/setup.tcl
 source flow/vlsu/clock_tree.tcl
 source flow/vlsu/scan_chains.tcl
@@ -105,6 +106,7 @@ report_bank_clocks $bank clk
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
 unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+shrink_hold_cells $hold_delay_cells $hold_shrink_margin_ps $setup_margin_ps $hold_shrink_slew_ps
 
 # Legal placement
 set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -5,6 +5,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/cts.tcl
 source flow/lib/route.tcl
+source flow/lib/hold_shrink.tcl
 source flow/vlsu/setup.tcl
 set_thread_count $threads
 set step $::env(STEP)
@@ -47,6 +48,7 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $route_setup_margin_ps -verbose
   unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
+  shrink_hold_cells $hold_delay_cells $hold_shrink_margin_ps $route_setup_margin_ps $hold_shrink_slew_ps
   legalize_congested
 
   # Reports and database

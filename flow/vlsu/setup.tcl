@@ -90,6 +90,16 @@ set hold_margin_ps 10
 # 14,108 hold buffers, 10.04% of the cell area (top-a0-route-5, stopped
 # there), against 8,221 HB4xp67 and 8.34% in top-a0-route-4.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# The repair takes HB4xp67 for nearly every stage, and 6,867 of the 9,207
+# hold cells of top-a0-route-6 sat alone on a scan-shift hop (47 ps at FF,
+# where about 10 ps was missing): 9.08% of the cell area against under 8%.
+# After each hold repair, every hold cell is shrunk to the smallest delay
+# cell that keeps 15 ps of hold slack, 5 ps more than the repair's margin so
+# that B0's 10 ps of hold uncertainty (against A0's 5) is met without new
+# cells where the estimate holds. On the clock stage's database of
+# top-a0-route-6 this shrank 7,883 of 8,695 cells, from 887 to 647 um2.
+set hold_shrink_margin_ps 15
+set hold_shrink_slew_ps 60
 
 # Routing
 # Global-route capacity held back for pin access and vias on the lower
