@@ -27,10 +27,12 @@ set b0_mend_slew_margin 5
 # 5.4 times their end points' distance (net23692, 145 um for 32; net23619,
 # 128 um for 24, in the channel between the SRAM columns), and the mends,
 # which planned them on an estimate of the direct route, left them as they
-# were. The first mend, which takes the nets that the route of every signal
-# net moved (137 nets in bank-b0-eco-4), plans on three times the wire, and
-# the later ones, which take what is left, on five times.
-set b0_mend_wire_scale {3 5 5}
+# were. The first mend takes the nets that the route of every signal net
+# moved (137 nets in bank-b0-eco-4) and plans on the estimate as it is: at
+# three times the wire it added 1,306 cells and brought the changed cells to
+# 1,844 against 1,825 (bank-b0-eco-5, stopped). The later mends, which take
+# the few nets left, plan on five times.
+set b0_mend_wire_scale {1 5 5}
 
 # Every bank input is registered at its pin, so an input net may take a
 # delay cell like any other.
