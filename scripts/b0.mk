@@ -133,9 +133,11 @@ $(BANK_B0)/final/vlsu_bank.gds: $(BANK_B0)/route/final.def $(call stamps,flow/vl
 	  || (tail -20 $(BANK_B0)/logs/final.log; exit 1)
 
 # Abstract and timing views of the B0 bank, one corner a session, as for A0
-$(BANK_B0)/views/vlsu_bank.lef: $(BANK_B0)/route/final.odb $(call stamps,flow/lib/views.tcl)
-	$(call run,bank b0 views lef,$(BANK_B0)) env BUILD_DIR=$(BANK_B0) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=lef \
-	  $(call b0_session,flow/lib/views.tcl,$(BANK_B0)/logs/views_lef.log)
+# The B0 abstract keeps A0's obstructions, against which the top's layout was made.
+$(BANK_B0)/views/vlsu_bank.lef: $(BANK_B0)/route/final.odb $(BANK)/views/vlsu_bank.lef $(call stamps,flow/lib/views_kept.tcl)
+	$(call run,bank b0 views lef,$(BANK_B0)) env BUILD_DIR=$(BANK_B0) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank \
+	  KEEP_ABSTRACT=$(BANK)/views/vlsu_bank.lef \
+	  $(call b0_session,flow/lib/views_kept.tcl,$(BANK_B0)/logs/views_lef.log)
 
 $(BANK_B0)/views/vlsu_bank_%.lib: $(BANK_B0)/route/final.spef $(call stamps,flow/lib/views.tcl)
 	$(call run,bank b0 views $*,$(BANK_B0)) env BUILD_DIR=$(BANK_B0) SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank VIEW=$* \
@@ -177,3 +179,16 @@ $(TOP_B0)/final/vlsu.gds: $(TOP_B0)/route/final.def $(BANK_B0)/final/vlsu_bank.g
 	$(call run,top b0 gds,$(TOP_B0)) env BUILD_DIR=$(TOP_B0) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK_B0) \
 	  $(TCLSH) flow/vlsu/final.tcl > $(TOP_B0)/logs/final.log 2>&1 \
 	  || (tail -20 $(TOP_B0)/logs/final.log; exit 1)
+
+# The kept abstract of the B0 bank must fail where the kept obstructions do not cover the
+# B0 bank's shapes: here A0's obstructions cut to begin at y 3.0 um, above the lowest wires.
+.PHONY: kept-abstract-cases
+kept-abstract-cases: $(BANK_B0)/route/final.odb $(BANK)/views/vlsu_bank.lef
+	mkdir -p $(B0_CASES)/kept/route
+	ln -sf $(abspath $(BANK_B0)/route/final.odb) $(B0_CASES)/kept/route/final.odb
+	sed 's/^\( *RECT  0\) 2\.029 /\1 3.0 /' $(BANK)/views/vlsu_bank.lef > $(B0_CASES)/kept/cut.lef
+	grep -q "RECT  0 3.0 " $(B0_CASES)/kept/cut.lef
+	! env BUILD_DIR=$(B0_CASES)/kept SDC_FILE=$(BANK_SDC) BLOCK=vlsu_bank KEEP_ABSTRACT=$(B0_CASES)/kept/cut.lef \
+	  $(OPENROAD) -no_splash -exit flow/lib/views_kept.tcl > $(B0_CASES)/kept/views_kept.log 2>&1
+	grep -q "obstructions differ from those of" $(B0_CASES)/kept/views_kept.log
+	@echo "PASS kept-abstract-cases: obstructions cut inside the B0 bank's shapes failed"
