@@ -54,16 +54,16 @@ vlsu_bank_b0,bench_gather64_byte_line_cycles,27
 vlsu_bank_b0,bench_gather64_issue_cycles,16
 vlsu_bank_b0,bench_retire64_cycles,8
 vlsu_bank_b0,bench_verdict_latency_max,6
-vlsu_bank_b0,cell_area_um2,7015.6
+vlsu_bank_b0,cell_area_um2,7038.33
 vlsu_bank_b0,core_area_um2,15749.2
 vlsu_bank_b0,die_area_um2,16852.1
-vlsu_bank_b0,eco_changed_cells,1129
+vlsu_bank_b0,eco_changed_cells,1335
 vlsu_bank_b0,excepted_endpoints,0
 vlsu_bank_b0,exceptions,2
-vlsu_bank_b0,hold_slack_ns,0.00316
+vlsu_bank_b0,hold_slack_ns,0.003196
 vlsu_bank_b0,period_ns,1.111
-vlsu_bank_b0,power_mw,57.9742
-vlsu_bank_b0,setup_slack_ns,0.013138
+vlsu_bank_b0,power_mw,57.9852
+vlsu_bank_b0,setup_slack_ns,0.020801
 vlsu_bank_b0,synth_cells,34755
 vlsu_bank_b0,timed_endpoints,33904
-vlsu_bank_b0,wire_length_um,427137
+vlsu_bank_b0,wire_length_um,426037

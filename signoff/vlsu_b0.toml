@@ -113,10 +113,10 @@ start = "build/vlsu/route/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# The routed A0 top of run top-a0-route-6 holds 65,511 standard cells with signal pins
-# (12,676 flops and one latch, 188 clock gates, 539 tie cells and 52,107 others). Fillers,
-# taps, the eight SRAMs and the four bank copies are not counted. 4% of 65,511 is 2,620.
+# The routed A0 top of run top-a0-route-7 holds 65,561 standard cells with signal pins
+# (12,676 flops and one latch, 188 clock gates, 539 tie cells and 52,157 others). Fillers,
+# taps, the eight SRAMs and the four bank copies are not counted. 4% of 65,561 is 2,622.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 2620
+max = 2622
