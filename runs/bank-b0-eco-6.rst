@@ -90,3 +90,16 @@ Hold cells, share of cell area  7.11%                 7.05%                 7.03
 Changed cells                                         1,129 (2.47%)         1,335 (2.93%)
 Abstract obstructions from y    2.029 um              1.723 um              2.029 um (as A0)
 =============================== ===================== ===================== =====================
+
+Sign-off
+--------
+
+``signoff run signoff/vlsu_bank_b0.toml --record`` on this run's database::
+
+    SIGNOFF PASS vlsu_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +20.8 ps and hold +3.2 ps (10 ps of hold uncertainty), power
+58.0 mW, 1,335 changed cells against the goal of 1,825. electrical, which
+bank-b0-eco-4 left open, passes, and the pending row is removed. The
+checks not applicable are so for the reasons given in bank-a0-route-10's
+record; levels has no level below the bank.
