@@ -75,3 +75,4 @@ top-a0-route-6,vlsu,sign-off (SIGNOFF OPEN: ir),5.6,0.0,5.6,0,0,10315,79.8,65511
 top-b0-eco-4,vlsu,B0 ECO and sign-off (SIGNOFF OPEN: macros and ir and levels),11.5,0.0,4.3,0,0,10408,79.9,66352
 bank-b0-eco-5,vlsu_bank,B0 ECO (stopped: 1844 changed cells against 1825 after the first mend at three times the wire),,,,,,,,
 bank-b0-eco-6,vlsu_bank,B0 ECO and sign-off (SIGNOFF PASS),20.8,0.0,3.2,0,0,7038,,46565
+top-a0-route-7,vlsu,sign-off (SIGNOFF OPEN: ir),7.7,0.0,5.6,0,0,10000,79.4,65561
