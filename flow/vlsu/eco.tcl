@@ -48,6 +48,44 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 set before [cell_snapshot]
 
+# Clock buffers ready for B0's transition limit
+# B0 keeps this tree and lowers the transition limit to 120 ps at SS, on the
+# clock nets too. On top-a0-route-7's extracted wires one clock net read over
+# 100 ps: trunk_4's, 121.6 ps at clock_tap_6/A (119.9 ps in top-a0-route-6),
+# which the B0 ECO may not mend. Each clock buffer or inverter whose loads
+# read over b0_clock_slew_ps at SS here is swapped to its SLVT flavour, which
+# keeps its layout and wires, ahead of the bank pins' alignment.
+set b0_clock_slew_ps 110
+proc faster_clock_drivers {limit_ps} {
+  set swapped {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $limit_ps} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master] && [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL faster]} {
+        $inst swapMaster [[ord::get_db] findMaster $faster]
+        lappend swapped [format "%s (%.1f ps)" [$inst getName] $worst]
+      }
+    }
+  }
+  return $swapped
+}
+puts "eco: clock drivers swapped to SLVT: [faster_clock_drivers $b0_clock_slew_ps]"
+
 # Bank clock pins on the extracted tree
 set realigned [realign_block_clocks $bank clk $clock_buffer $bank_dir/views/${bank}_clock.txt 20]
 
