@@ -910,6 +910,15 @@ is 0 and which need about 40 ps each at FF. One HB4xp67 mends such an input wher
 would need three or four, so the top keeps the HB cells. With BUFx2 its clock stage took
 10.04% of the cell area (run top-a0-route-5, stopped there).
 
+The repair takes the delay cell of the largest delay for nearly every stage. Of the 9,207
+hold cells of run top-a0-route-6 (9.08% of the cell area), 6,867 were a lone HB4xp67 on a
+scan-shift hop, 47 ps at FF where a few picoseconds were missing. After each hold repair
+at the top (clock stage and global route), every hold cell is therefore shrunk to the
+smallest HB cell that keeps 15 ps of hold slack through it at both corners, its setup
+slack and a transition of at most 60 ps. The 15 ps are the repair's 10 ps and the 5 ps by
+which B0 raises the hold uncertainty. The routed top's hold cells fell to 6.20% of the cell
+area (run top-a0-route-7).
+
 Performance
 ~~~~~~~~~~~
 
@@ -1017,7 +1026,15 @@ were over that (up to 158 ps at the inputs of the leaf buffers). In the routed b
 bank-a0-route-7 one was, the input of the east-edge leaf buffer clkbuf_leaf_29_clk_regs at
 124.7 ps, hung alone on a net that the router took round the east SRAM column. The clock
 stage now joins such a lone buffer to a net that already reaches its side of the column,
-and in run bank-a0-route-10 the slowest clock-buffer input is 88.8 ps at SS.
+and in run bank-a0-route-10 the slowest clock-buffer input is 88.8 ps at SS. At the top,
+one trunk net, trunk_4's with six tap buffers, read 121.6 ps at SS on the extracted wires of
+run top-a0-route-7 (119.9 ps in top-a0-route-6). The top's A0 ECO now swaps each clock
+buffer whose loads read over 110 ps at SS to its SLVT flavour, which keeps its layout and
+wires, before it aligns the bank pins (run top-a0-route-8).
+
+The B0 bank keeps A0's abstract, against which the top's layout was made. Its route is
+blocked outside the A0 abstract's obstructions on each routing layer, and its abstract
+declares A0's obstructions; the step that writes it fails unless the result equals A0's.
 
 Rules of the change
 ~~~~~~~~~~~~~~~~~~~
@@ -1052,11 +1069,11 @@ resized (a threshold swap counts as resized) or moved. Removed cells are not exp
 Level        Counted cells of the routed A0 database                      Cells    4%
 ============ ============================================================ ======== ========
 vlsu_bank    7,650 scan flops, 131 clock gates, 8 tie cells, 37,839 other  45,628   1,825
-vlsu         12,676 flops, 1 latch, 188 clock gates, 539 tie cells,        65,511   2,620
-             52,107 other
+vlsu         12,676 flops, 1 latch, 188 clock gates, 539 tie cells,        65,565   2,622
+             52,161 other
 ============ ============================================================ ======== ========
 
-The counts are from runs bank-a0-route-10 and top-a0-route-6, and they are recomputed when
+The counts are from runs bank-a0-route-10 and top-a0-route-8, and they are recomputed when
 A0 is rebuilt. The sign-off goal adds the figures cells_added, cells_resized and
 cells_moved of the frozen check and holds the sum to the 4% figure.
 

@@ -3,19 +3,19 @@ vlsu,bench_gather64_byte_line_cycles,27
 vlsu,bench_gather64_issue_cycles,16
 vlsu,bench_retire64_cycles,8
 vlsu,bench_verdict_latency_max,6
-vlsu,cell_area_um2,10000.3
+vlsu,cell_area_um2,10000.5
 vlsu,core_area_um2,100172
 vlsu,die_area_um2,103337
 vlsu,excepted_endpoints,8
 vlsu,exceptions,10
-vlsu,hold_slack_ns,0.005594
+vlsu,hold_slack_ns,0.005597
 vlsu,max_delays_ns,13.333
 vlsu,period_ns,1.111
-vlsu,power_mw,296.903
-vlsu,setup_slack_ns,0.007679
+vlsu,power_mw,296.892
+vlsu,setup_slack_ns,0
 vlsu,synth_cells,45073
 vlsu,timed_endpoints,58344
-vlsu,wire_length_um,726852
+vlsu,wire_length_um,726853
 vlsu_b0,bench_gather64_byte_line_cycles,27
 vlsu_b0,bench_gather64_issue_cycles,16
 vlsu_b0,bench_retire64_cycles,8

@@ -113,9 +113,9 @@ start = "build/vlsu/route/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# The routed A0 top of run top-a0-route-7 holds 65,561 standard cells with signal pins
-# (12,676 flops and one latch, 188 clock gates, 539 tie cells and 52,157 others). Fillers,
-# taps, the eight SRAMs and the four bank copies are not counted. 4% of 65,561 is 2,622.
+# The routed A0 top of run top-a0-route-8 holds 65,565 standard cells with signal pins
+# (12,676 flops and one latch, 188 clock gates, 539 tie cells and 52,161 others). Fillers,
+# taps, the eight SRAMs and the four bank copies are not counted. 4% of 65,565 is 2,622.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
