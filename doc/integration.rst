@@ -142,9 +142,10 @@ clocks on their ports with no offset between them and times them as synchronous 
 configuration and status cross between them without synchronizers. Any offset that the
 chip puts between an edge of axi_clk and the matching edge of clk at the two ports comes
 out of the slack of the paths between the domains. The paths that axi_clk captures, from
-either clock, have +373.7 ps of setup slack at SS and +12.1 ps of hold slack at FF, and
-those that clk captures +5.6 ps at the lock-up latch of chain 7 (+20.8 ps at the next
-endpoint) and +5.6 ps (hand-off timing reports of run top-a0-route-6).
+either clock, have +368.9 ps of setup slack at SS and +10.4 ps of hold slack at FF, and
+those that clk captures 0.0 ps at the lock-up latch of chain 7, which borrows 2.2 ps from
+the latch (+19.6 ps at the next endpoint), and +5.6 ps (hand-off timing reports of run
+top-a0-route-8).
 
 The AXI4-Lite master must launch and capture on axi_clk, or on clk at the edges where
 axi_clk rises. In the scan mode clk and axi_clk both run at 10 ns, in phase, so the chip's
@@ -153,8 +154,8 @@ divider must be bypassed or the tester must drive axi_clk directly.
 The top delivers clk to each bank early by the bank's insertion delay, so that the banks'
 registers and the top's are clocked together. The plan puts the top's clk registers about
 550 ps behind the clk port at SS. The measured insertion delay of the block, from the clk
-port to the mean arrival at the top's registers, is 567.1 ps at SS and 343.3 ps at FF, and
-axi_clk reaches its registers at 605.8 ps and 351.9 ps (run top-a0-route-6). Setup uncertainty is 30 ps, and hold uncertainty is 5 ps in A0 and 10 ps in B0. The
+port to the mean arrival at the top's registers, is 569.2 ps at SS and 348.3 ps at FF, and
+axi_clk reaches its registers at 605.8 ps and 351.9 ps (run top-a0-route-8). Setup uncertainty is 30 ps, and hold uncertainty is 5 ps in A0 and 10 ps in B0. The
 chip's own skew to the block's clock ports is outside these figures.
 
 Resets
@@ -308,7 +309,8 @@ it. The analysis assumes 1.5 mW for each of the 40 SRAMs (60 mW), and the standa
 power comes from the testbench's sustained workload. The measured drop is 0.73% in a bank
 (run bank-a0-route-10). At the top the sign-off analysis hangs each bank's whole current on
 one node of its pin straps and reads 3.44% there, while the project's own analysis, with each
-bank's current spread along its pins, reads at most 1.26% (run top-a0-route-6).
+bank's current spread along its pins, reads at most 1.26% (runs top-a0-route-6 and
+top-a0-route-8).
 
 Views and hand-off set
 ----------------------
@@ -384,9 +386,9 @@ a load has no parasitics. Each report starts with its WNS, TNS and failing endpo
 lists the 20 worst endpoints and the three worst paths of each clock. The B0 reports come
 from the B0 flow's own timing step, one corner a session, and give setup and hold at each
 corner. The table gives the worst slack of each level's own sign-off run, in which the top
-is timed on the bank's Liberty views (runs bank-a0-route-10 and top-a0-route-6; B0 of the
-bank from the timing step of run bank-b0-eco-4, whose sign-off is listed in the run record).
-The top's func setup figure is the lock-up latch of chain 7.
+is timed on the bank's Liberty views (runs bank-a0-route-10 and top-a0-route-8, and for
+B0 bank-b0-eco-6 and top-b0-eco-6). The top's A0 func setup figure is the lock-up latch
+of chain 7, which borrows 2.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -403,20 +405,20 @@ The top's func setup figure is the lock-up latch of chain 7.
      - +3,191.5 ps
      - +4.6 ps
    * - vlsu A0
+     - 0.0 ps
      - +5.6 ps
-     - +5.6 ps
-     - +4,322.8 ps
+     - +4,323.2 ps
      - +5.6 ps
    * - vlsu_bank B0
-     - +13.1 ps
+     - +20.8 ps
      - +3.2 ps
-     - +3,199.0 ps
+     - +3,197.1 ps
      - +3.2 ps
    * - vlsu B0
-     - not run
-     - not run
-     - not run
-     - not run
+     - TOPB0_FS
+     - TOPB0_FH
+     - TOPB0_SS
+     - TOPB0_SH
 
 Revisions A0 and B0
 -------------------
@@ -449,11 +451,12 @@ floorplan and power connection do not change, and B0's files replace A0's one fo
    * - what stays frozen
      - 
      - clock tree, flops, latches, SRAMs, bank copies, pins, pin order, outline and
-       power grid
+       power grid; the bank's abstract is A0's (its route is kept inside A0's
+       obstructions, and its LEF declares them)
    * - changed cells at each level
      - 
-     - at most 4% (1,825 in the bank and 2,620 at the top), measured 1,129 in the bank
-       (run bank-b0-eco-4) and not yet on the present A0 top
+     - at most 4% (1,825 in the bank and 2,622 at the top), measured 1,335 in the bank
+       (run bank-b0-eco-6) and 1,605 at the top (run top-b0-eco-6)
    * - setup at SS and SLVT share
      - WNS at least 0, SLVT at most 28%
      - the same
@@ -465,7 +468,7 @@ floorplan and power connection do not change, and B0's files replace A0's one fo
      - LEVEL.MODE.sdc, then LEVEL.b0.sdc
 
 The 4% figures count the standard cells with signal pins in the routed A0 databases of
-runs bank-a0-route-10 and top-a0-route-6, and they are recomputed when A0 is rebuilt.
+runs bank-a0-route-10 and top-a0-route-8, and they are recomputed when A0 is rebuilt.
 
 What was not checked
 --------------------

@@ -30,10 +30,13 @@ set b0_mend_slew_margin 5
 # keep 130 ps of setup slack. The input ports' own nets take no cell, since
 # they often feed setup-critical logic as well.
 set b0_hold_keeps_input_ports 1
-# Paths into the banks are repaired against 12 ps more hold uncertainty at
-# the banks' clock pins, as in the A0 ECO, since flat timing read them about
-# 9.5 ps worse than the top on the bank's views.
-set b0_block_hold_uncertainty_ps 22
+# Paths into the banks are repaired against more hold uncertainty at the
+# banks' clock pins, as in the A0 ECO, since flat timing reads them worse
+# than the top on the bank's views: about 9.5 ps on top-a0-route-4, and
+# 15.6 ps at bank 3's cache-response inputs in top-b0-eco-6 (+15.1 ps on the
+# views with 10 ps of uncertainty, -0.5 ps flat), which was repaired against
+# 22 ps. 28 ps covers that gap with the repair's margin.
+set b0_block_hold_uncertainty_ps 28
 set b0_hold_margin_ps 4
 set b0_hold_setup_margin_ps 130
 
