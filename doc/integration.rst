@@ -387,7 +387,7 @@ lists the 20 worst endpoints and the three worst paths of each clock. The B0 rep
 from the B0 flow's own timing step, one corner a session, and give setup and hold at each
 corner. The table gives the worst slack of each level's own sign-off run, in which the top
 is timed on the bank's Liberty views (runs bank-a0-route-10 and top-a0-route-8, and for
-B0 bank-b0-eco-6 and top-b0-eco-6). The top's A0 func setup figure is the lock-up latch
+B0 bank-b0-eco-6 and top-b0-eco-7). The top's A0 func setup figure is the lock-up latch
 of chain 7, which borrows 2.2 ps.
 
 .. list-table::
@@ -415,10 +415,10 @@ of chain 7, which borrows 2.2 ps.
      - +3,197.1 ps
      - +3.2 ps
    * - vlsu B0
-     - TOPB0_FS
-     - TOPB0_FH
-     - TOPB0_SS
-     - TOPB0_SH
+     - +11.2 ps
+     - +4.0 ps
+     - +4,322.6 ps
+     - +4.0 ps
 
 Revisions A0 and B0
 -------------------
@@ -456,7 +456,7 @@ floorplan and power connection do not change, and B0's files replace A0's one fo
    * - changed cells at each level
      - 
      - at most 4% (1,825 in the bank and 2,622 at the top), measured 1,335 in the bank
-       (run bank-b0-eco-6) and 1,605 at the top (run top-b0-eco-6)
+       (run bank-b0-eco-6) and 1,668 at the top (run top-b0-eco-7)
    * - setup at SS and SLVT share
      - WNS at least 0, SLVT at most 28%
      - the same

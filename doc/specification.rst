@@ -1100,8 +1100,8 @@ transition repair cost the bank 10 ps of setup slack at SS on estimated wires, s
 top, with 1.6 ps of slack, the ECO must keep its buffers off the critical paths or recover
 setup afterwards.
 
-On the A0 databases of runs bank-a0-route-10 and top-a0-route-6, the B0 stage's own
+On the A0 databases of runs bank-a0-route-10 and top-a0-route-8, the B0 stage's own
 extraction reads one hold miss in the bank (-0.4 ps at FF) and none at the top, and 695 and
-1,093 pins over 120 ps, with no setup miss. Its ECO then changes 1,129 cells in the bank
-and 1,623 at the top, 2.5% of the counted cells at each level (runs bank-b0-eco-4 and
-top-b0-eco-4).
+926 pins over 120 ps, with no setup miss. Its ECO then changes 1,335 cells in the bank
+(2.9% of the counted cells, run bank-b0-eco-6) and 1,668 at the top (2.5%, run
+top-b0-eco-7).

@@ -19,13 +19,14 @@ of the analysis. Everything else passes:
   OPEN, with only the IR row open. Flat timing and skew across the hierarchy pass at SS
   and FF.
 - B0, made by ECO scripts on the routed A0 databases: the bank of run bank-b0-eco-6 (commit
-  75dfdbb, abstract by 7babf0b) gives SIGNOFF PASS. The top of run top-b0-eco-6 was built on
-  it and gives TOPB0_VERDICT. Flat timing of B0 passes.
+  75dfdbb, abstract by 7babf0b) gives SIGNOFF PASS. The top of run top-b0-eco-7 was built on
+  it (commit b2c75a3) and gives SIGNOFF OPEN, with only the IR row open. Flat timing of B0
+  passes.
 
 Open beyond the sign-off are two items of the clocking plan: the register spread inside
 each level (56.1 ps in the bank, 95.3 ps among the top's own registers, against 50 ps each)
-and the bank's 6 ps hold margin on two scan inputs. Each miss is listed below and in
-`signoff/pending`.
+and the bank's 6 ps hold margin on two scan inputs. Each is listed below; the sign-off's
+open rows are in `signoff/pending`.
 
 <img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
@@ -33,38 +34,38 @@ and the bank's 6 ps hold margin on two scan inputs. Each miss is listed below an
 
 Figures come from the runs named, whose records in `runs/` give the details, and from the
 commits named there. A0 is bank-a0-route-10 and top-a0-route-8, and B0 is bank-b0-eco-6 and
-top-b0-eco-6.
+top-b0-eco-7.
 Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
 | Bank setup at SS, routed | WNS 0 | +26.4 ps (estimate) | +20.8 ps (estimate) |
 | Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.64 and 5.97 ps), the next at 7.04 ps | +3.2 ps with 10 ps uncertainty (estimate) |
-| Top setup at SS, routed | WNS 0 | 0.0 ps at the lock-up latch of chain 7, which borrows 2.2 ps; +19.6 ps at the next endpoint | TOPB0_SETUP |
-| Top hold at FF, routed | 0 | +5.6 ps | TOPB0_HOLD with 10 ps uncertainty |
-| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +0.9 ps (func), +1.6 ps (scan) | pass; FLATB0 |
-| Skew across the hierarchy | at most 100 ps | 95.3 ps at SS, 51.0 ps at FF | SKEWB0 |
-| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: none over (worst 113.9 ps); top: none over (worst 116.7 ps) |
+| Top setup at SS, routed | WNS 0 | 0.0 ps at the lock-up latch of chain 7, which borrows 2.2 ps; +19.6 ps at the next endpoint | +11.2 ps (top-b0-eco-7) |
+| Top hold at FF, routed | 0 | +5.6 ps | +4.0 ps with 10 ps uncertainty |
+| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +0.9 ps (func), +1.6 ps (scan) | pass; hold at FF +3.2 ps (func), +3.3 ps (scan) with 10 ps uncertainty |
+| Skew across the hierarchy | at most 100 ps | 95.3 ps at SS, 51.0 ps at FF | 94.1 ps at SS, 52.9 ps at FF |
+| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: none over (worst 113.9 ps); top: none over (worst 115.5 ps) |
 | Clock pins at TT, port-register spread | 60 ps, the port budget | pass at both levels | as A0 (tree frozen) |
 | Bank register spread | at most 50 ps | 56.1 ps at SS (276.2 to 332.3 ps) | as A0 |
 | Top register spread | at most 50 ps | 95.3 ps at SS (522.7 to 618.0 ps) | as A0 |
 | Bank cells | 26,000 first estimate | 34,755 at synthesis, 45,628 routed (ENTRIES 24) | 46,565 |
-| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,565 routed | 66,452 |
+| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,565 routed | 66,517 |
 | Bank utilization | 56% within 2 points | 56.5% routed | 57.2% |
 | Bank outline | die at most 17,200 um2 | 130.0 x 129.6 um, 16,852 um2 | as A0 |
 | Top outline | die at most 106,000 um2 | 188.4 x 548.6 um, 103,337 um2 | as A0 |
 | Channels between banks | at most 10 um | 8.64 um | as A0 |
 | SLVT share | at most 28% of cells a level | 1.1% bank, 0.45% top | 2.04% bank, 1.71% top |
-| Hold-cell area | under 8% of cell area | 7.11% bank, 6.21% top | 7.03% bank, 6.24% top |
-| Changed cells | at most 4% | | bank 1,335 of 45,628 (2.9%), top 1,605 of 65,565 (2.4%) |
-| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank 0.73%; top IRB0 as the command draws it |
+| Hold-cell area | under 8% of cell area | 7.11% bank, 6.21% top | 7.03% bank, 6.31% top |
+| Changed cells | at most 4% | | bank 1,335 of 45,628 (2.9%), top 1,668 of 65,565 (2.5%) |
+| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank 0.73%; top 3.45% as the command draws it |
 | DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | pass at both levels; the B0 bank's abstract equals A0's |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
 | 64-element retire | 8 cycles | 8 | same RTL |
 | One-line byte gather | at most 32 cycles | 27 | same RTL |
 | Line and branch coverage, mutants | 90% each; 26 of 30 and 14 of 20 | pass at both levels | same RTL |
-| Scan shift through every chain | passes | passes on both routed levels (top: 8 chains, 43,272 flops, 3,879 to 5,631 a chain) | not run |
+| Scan shift through every chain | passes | passes on both routed levels (top: 8 chains, 43,272 flops, 3,879 to 5,631 a chain) | passes on both B0 levels (top-b0-eco-7) |
 | Control outputs known after reset (four-state) | none unknown | none at either level | same RTL |
 
 ## Status
@@ -80,22 +81,25 @@ Closed:
   content changes, the level's setup script included (commit 27ad58a).
 - The bank: SIGNOFF PASS in A0 (bank-a0-route-10) and in B0 (bank-b0-eco-6).
 - At the top: setup, hold, transition, clock pins and port skew, equivalence, RTL names,
-  DRC, LVS and the levels check, in A0 (top-a0-route-8) and B0 (top-b0-eco-6).
+  DRC, LVS and the levels check, in A0 (top-a0-route-8) and B0 (top-b0-eco-7).
 - Hold cells under 8% at both levels and in both revisions: the top's hold cells are shrunk
   to the smallest delay cell that keeps 15 ps of hold slack after each repair (commit
   1a3e3c4; 9.08% in top-a0-route-6, 6.21% in top-a0-route-8).
-- Flat timing and skew across the hierarchy at SS and FF in both revisions.
+- Flat timing and skew across the hierarchy at SS and FF in both revisions. B0's top repairs
+  the paths into the banks against 28 ps of hold uncertainty at their clock pins, since flat
+  timing read bank inputs 15.6 ps worse than the bank's views (top-b0-eco-6; commit b2c75a3).
 - B0's transition limit at both levels: the bank's ECO keeps its route inside A0's abstract
   and mends nets that the route lengthened on five times the wire (commits f2a57fa,
   75dfdbb); the top's A0 ECO readies its tree's one slow trunk net for 120 ps (5c23d61).
-- The hand-off sets of both revisions: `make handoff-a0` and `make handoff-b0` (HANDOFFS).
+- The hand-off sets of both revisions: `make handoff-a0` (25 files, from bank-a0-route-10
+  and top-a0-route-8) and `make handoff-b0` (27 files, from bank-b0-eco-6 and top-b0-eco-7).
 - Placement pictures of both levels with units and macros marked (`make pictures`).
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
 - Static IR drop at the top, as the command draws each bank's current at one node (pending,
   'tool:'; tried again with signoff 1.6d on top-a0-route-6, and in the runs of top-a0-route-7
-  and -8 and top-b0-eco-6, with the same result). An own analysis with the bank's current
+  and -8 and top-b0-eco-7, with the same result). An own analysis with the bank's current
   spread along its pins stands in.
 - Release 1.0, since the IR row keeps the top of both revisions from SIGNOFF PASS.
 - The split of the skew budget: the bank's registers spread 56.1 ps and the top's 95.3 ps at
