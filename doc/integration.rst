@@ -417,7 +417,7 @@ of chain 7, which borrows 2.2 ps.
    * - vlsu B0
      - +11.2 ps
      - +4.0 ps
-     - +4,322.6 ps
+     - +4,323.1 ps
      - +4.0 ps
 
 Revisions A0 and B0

@@ -70,3 +70,19 @@ Hand-off set
 
 ``make handoff-b0`` collected B0's set from this run and bank-b0-eco-6: 27
 files with a checksum manifest in build/handoff/b0.
+
+Sign-off
+--------
+
+``signoff run signoff/vlsu_b0.toml --record``, with the B0 bank of
+bank-b0-eco-6::
+
+    SIGNOFF OPEN vlsu_b0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Setup +11.2 ps (the lock-up latch of chain 7) and hold +4.0 ps with 10 ps
+of uncertainty, power 297.2 mW, 1,668 changed cells against the goal of
+2,622. The frozen items, macros, levels, DRC, LVS, equivalence,
+electrical and clocks pass. The ir check reads 3.45% on VDD at u_bank0 and
+3.04% on VSS at u_bank1, at the one node on which the analysis hangs each
+bank copy's current, and stays a 'tool:' row; the own check ir_banks
+stands in.
