@@ -12,7 +12,7 @@ placed four times, and the top `vlsu`.
 
 The design is **not signed off**, because the top's static IR-drop check, in both revisions,
 hangs each bank copy's whole current on one node and stays on the pending list as a fault
-of the analysis. Everything else passes:
+of the analysis. Every other sign-off check passes:
 
 - A0: the bank of run bank-a0-route-10 (built by make from commit 27ad58a) gives SIGNOFF
   PASS. The top of run top-a0-route-8 (commit 5c23d61) was built on it and gives SIGNOFF
@@ -106,6 +106,8 @@ Open:
   SS, against 50 ps each, although the whole meets its 100 ps.
 - The bank's hold margin: two scan inputs are under the 6 ps kept for flat timing (4.64 and
   5.97 ps). Flat hold at FF is +0.9 ps at bank 3's response-data inputs (top-a0-route-8).
+- Thin margins of the A0 top (top-a0-route-8): setup at SS is 0.0 ps at the lock-up latch of
+  chain 7, which borrows 2.2 ps from the latch, and flat hold at FF is +0.9 ps.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
