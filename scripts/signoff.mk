@@ -38,14 +38,75 @@ ir_banks = $(call run_check,env ODB=$(TOP_ODB) SIGNOFF=$(BUILD)/signoff OUT=$(CH
 
 .PHONY: signoff own-checks-bank own-checks-top flat-views ir-banks
 
-# The levels are rebuilt to GDS and views first
-signoff: bank-final bank-views top-final
-	@status=0; \
-	signoff run signoff/vlsu_bank.toml --out $(BUILD)/signoff/vlsu_bank -j $(THREADS) || status=1; \
-	signoff run signoff/vlsu.toml --out $(BUILD)/signoff/vlsu -j $(THREADS) || status=1; \
-	$(own_checks_bank); \
-	$(own_checks_top); \
-	exit $$status
+# make signoff: both revisions of both levels. A0 of each level is built to GDS and views,
+# B0 by its ECO scripts on a copy of A0, and then each of the four configurations gets its
+# signoff run, and each revision the project's own checks and the scan-shift and four-state
+# simulations. Each part writes its verdict lines to $(VERDICTS)/PART.txt and its output to
+# PART.log beside them, and carries on whatever they say, so that one miss does not hide
+# the others; signoff then prints every part's lines and fails if any part failed. A part
+# runs once what it reads is built, so that `make -j2 signoff` runs parts and builds side by
+# side. SIGNOFF_FLAGS passes --record or --release to the signoff runs.
+VERDICTS ?= $(CHECKS)/verdicts
+SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := vlsu_bank vlsu vlsu_bank_b0 vlsu_b0
+SIGNOFF_PARTS := $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks-a0 own-checks-b0-part sims-a0 sims-b0
+
+# A part's recipe: $(1) is its name, $(2) its shell commands, which set status=1 on a miss
+# and print the verdict lines that start with PASS, FAIL or SIGNOFF.
+signoff_part = @mkdir -p $(VERDICTS); rm -f $(VERDICTS)/$(1).txt; \
+	( status=0; $(2); exit $$status ) > $(VERDICTS)/$(1).log 2>&1; code=$$?; \
+	{ grep -E "^(PASS|FAIL|SIGNOFF) " $(VERDICTS)/$(1).log; \
+	  if [ $$code -eq 0 ]; then echo "PASS part $(1)"; else echo "FAIL part $(1): exit $$code (see $(VERDICTS)/$(1).log)"; fi; \
+	} > $(VERDICTS)/$(1).txt; cat $(VERDICTS)/$(1).txt
+
+# One signoff run. Its exit is 0 for PASS, OPEN (every failure pending) and PARTIAL, and 1
+# or 2 for FAIL and ERROR. A run without a verdict line fails here, and so does a partial
+# one, which signs nothing off.
+signoff_config = signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	grep -q "^SIGNOFF " $(VERDICTS)/signoff-$(1).log || { echo "FAIL signoff $(1): no verdict line"; status=1; }; \
+	! grep -q "^SIGNOFF PARTIAL" $(VERDICTS)/signoff-$(1).log || { echo "FAIL signoff $(1): a partial run"; status=1; }
+
+# The scan-shift simulations read the routed databases of a revision, B0's with its work
+# in $(CHECKS)/b0.
+sims = $(MAKE) --no-print-directory scan-sim-bank CHECKS=$(3) BANK_SCAN_DB=$(1)/route/final.odb \
+	  && echo "PASS scan-sim vlsu_bank $(4)" || { echo "FAIL scan-sim vlsu_bank $(4)"; status=1; }; \
+	$(MAKE) --no-print-directory scan-sim-top CHECKS=$(3) BANK_SCAN_DB=$(1)/route/final.odb TOP_SCAN_DB=$(2)/route/final.odb \
+	  && echo "PASS scan-sim vlsu $(4)" || { echo "FAIL scan-sim vlsu $(4)"; status=1; }
+
+.PHONY: $(SIGNOFF_PARTS)
+
+signoff: $(SIGNOFF_PARTS)
+	@echo "make signoff: $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	cat $(addprefix $(VERDICTS)/,$(addsuffix .txt,$(SIGNOFF_PARTS))); \
+	! grep -q "^FAIL" $(addprefix $(VERDICTS)/,$(addsuffix .txt,$(SIGNOFF_PARTS)))
+
+signoff-vlsu_bank: bank-final bank-views
+	$(call signoff_part,$@,$(call signoff_config,vlsu_bank))
+
+signoff-vlsu: top-final
+	$(call signoff_part,$@,$(call signoff_config,vlsu))
+
+signoff-vlsu_bank_b0: bank-b0
+	$(call signoff_part,$@,$(call signoff_config,vlsu_bank_b0))
+
+signoff-vlsu_b0: top-b0
+	$(call signoff_part,$@,$(call signoff_config,vlsu_b0))
+
+# Flat timing and the top's drop read what the signoff runs wrote.
+own-checks-a0: signoff-vlsu_bank signoff-vlsu
+	$(call signoff_part,$@,$(own_checks_bank); $(own_checks_top))
+
+own-checks-b0-part: signoff-vlsu_bank_b0 signoff-vlsu_b0
+	$(call signoff_part,$@,$(level_check_bank_b0); $(level_check_top_b0); $(frozen_check_bank); $(frozen_check_top); $(flat_timing_b0))
+
+# The four-state simulation reads the synthesis netlists, which both revisions share.
+sims-a0: bank-final top-final
+	$(call signoff_part,$@,$(call sims,$(BANK),$(TOP),$(CHECKS),A0); \
+	  $(MAKE) --no-print-directory fourstate-bank && echo "PASS four-state vlsu_bank" || { echo "FAIL four-state vlsu_bank"; status=1; }; \
+	  $(MAKE) --no-print-directory fourstate-top && echo "PASS four-state vlsu" || { echo "FAIL four-state vlsu"; status=1; })
+
+sims-b0: bank-b0 top-b0
+	$(call signoff_part,$@,$(call sims,$(BANK_B0),$(TOP_B0),$(CHECKS)/b0,B0))
 
 own-checks-bank:
 	@status=0; \

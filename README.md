@@ -108,6 +108,10 @@ Open:
   5.97 ps). Flat hold at FF is +0.9 ps at bank 3's response-data inputs (top-a0-route-8).
 - Thin margins of the A0 top (top-a0-route-8): setup at SS is 0.0 ps at the lock-up latch of
   chain 7, which borrows 2.2 ps from the latch, and flat hold at FF is +0.9 ps.
+- `make signoff` from a clean checkout has not been run to its end. The figures above come from
+  the runs named, each made by make stage by stage. By the stage times of those runs, the
+  longest chain (bank, its views, top, top B0, and the B0 top's sign-off run) takes about five
+  hours at eight threads (an estimate).
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
@@ -137,7 +141,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the same stages for the top, whose GDS takes in the bank's |
 | `make checks-sim` | the scan-shift simulation of every chain and the four-state simulation, at both levels |
 | `make own-checks-bank`, `make own-checks-top` | utilization, outline, channels, SLVT share and hold-buffer area, and at the top flat timing and skew across the hierarchy |
-| `make signoff` | both levels built to GDS and views, `signoff run` on each, then the own checks |
+| `make -j2 signoff` | both revisions of both levels: A0 to GDS and views, B0 by its ECO scripts, `signoff run` on all four configurations, and for each revision the own checks, flat timing and the scan-shift simulations, with the four-state simulations; each part's verdict lines go to `build/checks/verdicts`, and the target fails if any part fails or a run is partial (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make checks-cases`, `make own-checks-cases`, `make frozen-b0-cases`, `make ir-banks-cases` | the bad inputs on which each own check must fail |
 | `make bank-b0`, `make top-b0` | revision B0 of each level by ECO on a copy of its routed A0 database, to GDS, timing reports and (bank) views |
 | `make kept-abstract-cases` | the bad input on which the B0 bank's kept abstract must fail |
