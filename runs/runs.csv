@@ -80,3 +80,4 @@ top-b0-eco-5,vlsu,B0 ECO (not signed off: 7 clock pins of the frozen tree over 1
 top-a0-route-8,vlsu,sign-off (SIGNOFF OPEN: ir),0.0,0.0,5.6,0,0,10000,79.4,65565
 top-b0-eco-6,vlsu,B0 ECO and sign-off (SIGNOFF OPEN: ir; flat hold at FF -0.5 ps),10.0,0.0,4.0,0,0,10099,,66452
 top-b0-eco-7,vlsu,B0 ECO and sign-off (SIGNOFF OPEN: ir),11.2,0.0,4.0,0,0,10106,,66517
+bank-a0-rebuild-1,vlsu_bank,clean-clone rebuild to views (stage reports; no signoff run),26.4,0.0,4.6,,,6933,56.5,45628

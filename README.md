@@ -111,7 +111,9 @@ Open:
 - `make signoff` from a clean checkout has not been run to its end. The figures above come from
   the runs named, each made by make stage by stage. By the stage times of those runs, the
   longest chain (bank, its views, top, top B0, and the B0 top's sign-off run) takes about five
-  hours at eight threads (an estimate).
+  hours at eight threads (an estimate). A rebuild of the bank by make from a clean clone of
+  commit b7c19ab repeats bank-a0-route-10 in every figure of its stage reports, in 59 minutes
+  (run bank-a0-rebuild-1; no signoff run on it).
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
