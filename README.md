@@ -23,10 +23,11 @@ of the analysis. Every other sign-off check passes:
   it (commit b2c75a3) and gives SIGNOFF OPEN, with only the IR row open. Flat timing of B0
   passes.
 
-Open beyond the sign-off are two items of the clocking plan: the register spread inside
-each level (56.1 ps in the bank, 95.3 ps among the top's own registers, against 50 ps each)
-and the bank's 6 ps hold margin on two scan inputs. Each is listed below; the sign-off's
-open rows are in `signoff/pending`.
+Open beyond the sign-off are three targets of the specification, each missed by three or
+more different attempts and listed with its best figure and cause as the project's own rows
+of `signoff/pending`: the register spread inside each level (56.1 ps in the bank, 95.3 ps
+among the top's own registers, against 50 ps each) and the bank's 6 ps hold margin on two
+scan inputs. The sign-off's own open rows (IR at both tops) are in the same file.
 
 <img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
@@ -103,9 +104,13 @@ Open:
   spread along its pins stands in.
 - Release 1.0, since the IR row keeps the top of both revisions from SIGNOFF PASS.
 - The split of the skew budget: the bank's registers spread 56.1 ps and the top's 95.3 ps at
-  SS, against 50 ps each, although the whole meets its 100 ps.
+  SS, against 50 ps each, although the whole meets its 100 ps. Each level's spread was missed
+  by three or more different trees and stands in `signoff/pending` (rows
+  own:bank_register_spread and own:top_register_spread, with the runs and causes).
 - The bank's hold margin: two scan inputs are under the 6 ps kept for flat timing (4.64 and
   5.97 ps). Flat hold at FF is +0.9 ps at bank 3's response-data inputs (top-a0-route-8).
+  Four hold-repair settings missed it against the 8% hold-cell cap; it stands in
+  `signoff/pending` (row own:bank_hold_margin).
 - Thin margins of the A0 top (top-a0-route-8): setup at SS is 0.0 ps at the lock-up latch of
   chain 7, which borrows 2.2 ps from the latch, and flat hold at FF is +0.9 ps.
 - `make signoff` from a clean checkout has not been run to its end. The figures above come from
