@@ -155,6 +155,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `make signoff-b0`, `make frozen-b0`, `make own-checks-b0` | `signoff run` of both B0 configurations with the level and frozen checks and flat timing under B0's constraints, once the B0 databases exist |
 | `make handoff-a0`, `make handoff-b0` | each revision's hand-off set in `build/handoff`, with a checksum manifest |
 | `make ir-banks` | the top's static drop with each bank's current along its pins (part of `make own-checks-top`) |
+| `BLOCK=vlsu_bank ODB=... SPEF=... openroad -no_init -exit scripts/clock_spread.tcl` | clk arrival at a level's own registers on the extracted wires, by clock gate, leaf buffer and 50 um band (figures only, no verdict) |
 | `make pictures` | the placement pictures of both levels in `runs/` (needs the klayout Python module of the system's klayout package) |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
