@@ -81,3 +81,6 @@ top-a0-route-8,vlsu,sign-off (SIGNOFF OPEN: ir),0.0,0.0,5.6,0,0,10000,79.4,65565
 top-b0-eco-6,vlsu,B0 ECO and sign-off (SIGNOFF OPEN: ir; flat hold at FF -0.5 ps),10.0,0.0,4.0,0,0,10099,,66452
 top-b0-eco-7,vlsu,B0 ECO and sign-off (SIGNOFF OPEN: ir),11.2,0.0,4.0,0,0,10106,,66517
 bank-a0-rebuild-1,vlsu_bank,clean-clone rebuild to views (stage reports; no signoff run),26.4,0.0,4.6,,,6933,56.5,45628
+signoff-clean-1,vlsu_bank,clean-checkout make signoff (SIGNOFF PASS under the release bars),26.4,0.0,4.6,,0,6933,56.5,45628
+signoff-clean-1,vlsu_bank_b0,clean-checkout make signoff (SIGNOFF PASS under the release bars),20.8,0.0,3.2,,0,7038,,46565
+signoff-clean-1,vlsu,clean-checkout make signoff: ECO route stopped on 24 router markers,2.7,0.0,5.5,,24,10003,79.4,65585

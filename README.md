@@ -22,6 +22,9 @@ of the analysis. Every other sign-off check passes:
   75dfdbb, abstract by 7babf0b) gives SIGNOFF PASS. The top of run top-b0-eco-7 was built on
   it (commit b2c75a3) and gives SIGNOFF OPEN, with only the IR row open. Flat timing of B0
   passes.
+- `make signoff` from a clean checkout of commit 24ed396 (run signoff-clean-1) rebuilt the
+  bank of both revisions, equal in every figure to the runs above, and both gave SIGNOFF
+  PASS under the release bars. It stopped at the top's ECO stage (see Open).
 
 Open beyond the sign-off are three targets of the specification, each missed by three or
 more different attempts and listed with its best figure and cause as the project's own rows
@@ -113,12 +116,16 @@ Open:
   `signoff/pending` (row own:bank_hold_margin).
 - Thin margins of the A0 top (top-a0-route-8): setup at SS is 0.0 ps at the lock-up latch of
   chain 7, which borrows 2.2 ps from the latch, and flat hold at FF is +0.9 ps.
-- `make signoff` from a clean checkout has not been run to its end. The figures above come from
-  the runs named, each made by make stage by stage. By the stage times of those runs, the
-  longest chain (bank, its views, top, top B0, and the B0 top's sign-off run) takes about five
-  hours at eight threads (an estimate). A rebuild of the bank by make from a clean clone of
-  commit b7c19ab repeats bank-a0-route-10 in every figure of its stage reports, in 59 minutes
-  (run bank-a0-rebuild-1; no signoff run on it).
+- `make signoff` from a clean checkout has not been run to its end, and release 1.0 is not
+  made. Run signoff-clean-1 (`make -j4 signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean
+  clone of commit 24ed396) rebuilt both banks of both revisions, equal in every stage figure
+  to bank-a0-route-10 and bank-b0-eco-6, and both gave SIGNOFF PASS under the release bars.
+  It stopped at the top's ECO stage: the rebuilt top's extracted wires differ slightly from
+  top-a0-route-7's, its repair added 33 cells instead of 14, and their route left 24 router
+  markers on M2. Commit 796f95b routes the markers' nets and their neighbours again in up to
+  three rounds. The A0 top's figures above therefore come from top-a0-route-8, which make
+  has not repeated. On the machine of that run, the longest chain (bank, top, top B0 and its
+  sign-off run) takes about eight hours, an estimate from its stage times.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
