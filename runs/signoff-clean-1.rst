@@ -94,21 +94,33 @@ exactly on this machine, so the ECO's repair chose other cells, and the
 ECO's one route of the changed nets and their neighbours was not enough
 for them.
 
-Fix (commit 796f95b). After that route, up to three rounds take the wires
-off the nets that a marker names and off the signal nets of the cells
-within a micron of the marker's pins, and route them again. The same
-rounds already clear the B0 ECO's markers (flow/lib/b0.tcl). The run went
-on from the same build folder with this commit at 21:17; make ran again
-only the top's ECO and what follows it, and the two bank sign-off parts,
-which make always runs.
+Attempted fix (commit 796f95b, taken back afterwards). After that
+route, up to three rounds took the wires off the nets that a marker names
+and off the signal nets of the cells within a micron of the marker's pins,
+and routed them again, as the B0 ECO's rounds do (flow/lib/b0.tcl). The
+run went on from the same build folder with this commit at 21:17; make ran
+again the top's ECO and the two bank sign-off parts, which make always
+runs. Both banks gave SIGNOFF PASS again. The ECO's repair chose the same
+33 cells, and each round routed the same 605 nets again and ended with the
+same 24 markers::
+
+    eco: round 1 after 24 router markers: 605 of 605 nets to route again
+    eco: round 2 after 24 router markers: 605 of 605 nets to route again
+    eco: round 3 after 24 router markers: 605 of 605 nets to route again
+
+Routing the same wires again does not move the markers, so their cause
+lies in where the added cells stand against their neighbours' pins, not in
+the route. The rounds were taken out again, since they only lengthen the
+stage. The next attempt is to place the ECO's added cells away from the
+five spots, or to move the neighbouring cells, before the route.
 
 What it shows
 -------------
 
 * Make rebuilds both banks of both revisions from committed files alone,
   and both pass sign-off under the release bars.
-* The top's ECO stage did not repeat its earlier run, and its route needs
-  the rounds above.
+* The top's ECO stage did not repeat its earlier run, and its route
+  leaves 24 markers that routing the same nets again does not clear.
 * On this machine the bank took 2 hours 20 minutes to its views and the
   top 2 hours 15 minutes more to its ECO. With the top's B0 ECO and its
   sign-off run after them, the longest chain takes about eight hours (an

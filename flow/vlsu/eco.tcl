@@ -146,59 +146,6 @@ global_route -end_incremental -allow_congestion
 
 # Detailed route of those nets
 route_changed_nets $build_dir/reports/eco_drc.rpt $neighbour_distance_um 3
-
-# Markers left by that route. On make's rebuild of the top from a clean
-# checkout the router ended with 24 markers on M2 at five spots, each between
-# a changed net and an old wire beside it, and stopped improving. Each round
-# takes the wires off the nets that a marker names and off the signal nets of
-# the instances within a micron of the marker's pins, and routes them again,
-# so the old wires beside the spot move too.
-proc eco_marker_nets {report distance_um} {
-  set block [ord::get_db_block]
-  set units [$block getDefUnits]
-  set gap [expr {round($distance_um * $units)}]
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set nets [dict create]
-  set names {}
-  foreach {-> sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-    set box [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $units)}}]
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      dict set nets $name $net
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          continue
-        }
-        set other [[$iterm getInst] getBBox]
-        if {[$other xMin] < [lindex $box 2] + $gap && [lindex $box 0] - $gap < [$other xMax] \
-            && [$other yMin] < [lindex $box 3] + $gap && [lindex $box 1] - $gap < [$other yMax]} {
-          lappend names [[$iterm getInst] getName]
-        }
-      }
-    }
-  }
-  foreach net [signal_nets [instances_near [lsort -unique $names] $distance_um $distance_um]] {
-    dict set nets [$net getName] $net
-  }
-  return [dict values $nets]
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set markers [router_markers $build_dir/reports/eco_drc.rpt]
-  if {!$markers} {
-    break
-  }
-  set nets [eco_marker_nets $build_dir/reports/eco_drc.rpt $neighbour_distance_um]
-  puts "eco: round $round after $markers router markers: [destroy_wires $nets] of [llength $nets] nets to route again"
-  route_changed_nets $build_dir/reports/eco_drc.rpt $neighbour_distance_um 3
-}
 set markers [router_markers $build_dir/reports/eco_drc.rpt]
 puts "router markers: $markers"
 set unrouted [unrouted_nets]

@@ -122,8 +122,9 @@ Open:
   to bank-a0-route-10 and bank-b0-eco-6, and both gave SIGNOFF PASS under the release bars.
   It stopped at the top's ECO stage: the rebuilt top's extracted wires differ slightly from
   top-a0-route-7's, its repair added 33 cells instead of 14, and their route left 24 router
-  markers on M2. Commit 796f95b routes the markers' nets and their neighbours again in up to
-  three rounds. The A0 top's figures above therefore come from top-a0-route-8, which make
+  markers on M2. Three rounds that routed the markers' nets and their neighbours again
+  (commit 796f95b, taken back) left the same 24 markers each time, so the cause lies in the
+  added cells' places. The A0 top's figures above therefore come from top-a0-route-8, which make
   has not repeated. On the machine of that run, the longest chain (bank, top, top B0 and its
   sign-off run) takes about eight hours, an estimate from its stage times.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
