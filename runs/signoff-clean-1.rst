@@ -107,6 +107,10 @@ same 24 markers::
     eco: round 1 after 24 router markers: 605 of 605 nets to route again
     eco: round 2 after 24 router markers: 605 of 605 nets to route again
     eco: round 3 after 24 router markers: 605 of 605 nets to route again
+    router markers: 24
+    Error: eco.tcl, 207 ECO route left 24 router markers and 0 nets without wires
+
+make stopped again with exit 2 at 22:49.
 
 Routing the same wires again does not move the markers, so their cause
 lies in where the added cells stand against their neighbours' pins, not in
