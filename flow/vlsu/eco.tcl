@@ -124,15 +124,10 @@ legalize_alone [changed_cells $changes {added resized}] 2
 set changes [cell_changes $before]
 report_changes eco $changes [dict size $before]
 
-# Wires to route again
-# A threshold swap keeps the cell's layout and its wires. The signal nets of
-# the old cells within a micron of a new one are routed again as well, since
-# the router stopped on their pins (DRT-1231) when it ripped up their old
-# wires in its later passes.
-set neighbour_distance_um 1.0
+# Nets of the changed cells, for new guides
+# A threshold swap keeps the cell's layout and its wires.
 set placed [changed_cells $changes {added resized moved}]
-set nets [signal_nets [instances_near $placed $neighbour_distance_um $neighbour_distance_um]]
-lappend nets {*}[signal_nets [lmap name $placed {[ord::get_db_block] findInst $name}] 1]
+set nets [signal_nets [lmap name $placed {[ord::get_db_block] findInst $name}] 1]
 # A net that the realignment named and then merged away is gone
 foreach name $realigned {
   set net [[ord::get_db_block] findNet $name]
@@ -141,15 +136,38 @@ foreach name $realigned {
   }
 }
 set nets [lsort -unique $nets]
-puts "eco: [destroy_wires $nets] of [llength $nets] nets to route again"
+puts "eco: [destroy_wires $nets] of [llength $nets] nets of the changed cells to route again"
 global_route -end_incremental -allow_congestion
 
-# Detailed route of those nets
-route_changed_nets $build_dir/reports/eco_drc.rpt $neighbour_distance_um 3
+# Detailed route: every signal net from its guides
+# On make's rebuild of the top from a clean checkout (signoff-clean-1,
+# top-a0-eco-1), the route of the changed nets alone stalled at 24 markers
+# through the router's last passes, and routing again the nets of the
+# markers and of the cells within a micron of them, three times, left the
+# same 24. Of their twelve spots, seven lay among the address queues'
+# crowded cells (x 7 to 48 um, y 317 to 382 um), four of them 5 to 22 um
+# from any changed cell, where the router had ripped up and redrawn
+# untouched nets; two lay 1 to 2.3 um from a changed cell elsewhere in the
+# strip, and three were vias at bank 0's east pins, 1.3 to 1.9 um from new
+# hold cells. The B0 ECO of this level draws
+# every signal net again from its guides and left no marker in top-b0-eco-6
+# and -7, so this stage does the same. The guides of the incremental global
+# route stay, and so do the wires of the clock tree and the supply grid, so
+# the tree is timed on the wires it had.
+set nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    lappend nets $net
+  }
+}
+puts "eco: [destroy_wires $nets] signal nets to route again from their guides"
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 set markers [router_markers $build_dir/reports/eco_drc.rpt]
 puts "router markers: $markers"
 set unrouted [unrouted_nets]
 if {$markers || $unrouted} {
+  # Kept for reading the markers against the changed cells
+  write_db $build_dir/eco_markers.odb
   error "ECO route left $markers router markers and $unrouted nets without wires"
 }
 save_stage eco
