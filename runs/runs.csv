@@ -84,3 +84,4 @@ bank-a0-rebuild-1,vlsu_bank,clean-clone rebuild to views (stage reports; no sign
 signoff-clean-1,vlsu_bank,clean-checkout make signoff (SIGNOFF PASS under the release bars),26.4,0.0,4.6,,0,6933,56.5,45628
 signoff-clean-1,vlsu_bank_b0,clean-checkout make signoff (SIGNOFF PASS under the release bars),20.8,0.0,3.2,,0,7038,,46565
 signoff-clean-1,vlsu,clean-checkout make signoff: ECO route stopped on 24 router markers,2.7,0.0,5.5,,24,10003,79.4,65585
+top-a0-eco-1,vlsu,ECO repair on signoff-clean-1 top: route of changed nets left 24 router markers (read against cells),2.7,0.0,5.5,,24,10003,79.4,65585

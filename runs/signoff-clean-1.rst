@@ -84,7 +84,10 @@ The stage stopped on its own check::
 The markers lie on M2 at five spots, each between a net that the ECO
 changed and an old wire beside it: 12 end-of-line keep-out, 4 cut spacing,
 3 end-of-line spacing, 4 metal spacing and one short. The router stopped
-improving after its last passes.
+improving after its last passes. (Corrected by top-a0-eco-1, which read
+the same 24 markers on the stage's database: they lie at twelve spots on
+M2, M3, V3 and V4, seven of them among untouched nets of the address
+queues, four of those 5 to 22 um from any changed cell.)
 
 Cause. The extracted wires of the rebuilt top differ from those of
 top-a0-route-7 although the global route's figures are equal: trunk_4's
