@@ -21,7 +21,6 @@ set level $::env(BLOCK)
 if {$level ni {vlsu vlsu_bank}} {
   stop "BLOCK is '$level', not vlsu or vlsu_bank"
 }
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 if {![info exists ::env(BUILD_DIR)]} {
   set ::env(BUILD_DIR) build/$level
 }
@@ -35,6 +34,8 @@ source flow/lib/stage.tcl
 source flow/lib/cts.tcl
 source flow/$level/setup.tcl
 source flow/vlsu/clock_tree.tcl
+# Set after the setup scripts, whose loops over the corners use the same name
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 read_db $::env(ODB)
 read_timing $corners $vts $macro_libs
