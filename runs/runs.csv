@@ -85,3 +85,7 @@ signoff-clean-1,vlsu_bank,clean-checkout make signoff (SIGNOFF PASS under the re
 signoff-clean-1,vlsu_bank_b0,clean-checkout make signoff (SIGNOFF PASS under the release bars),20.8,0.0,3.2,,0,7038,,46565
 signoff-clean-1,vlsu,clean-checkout make signoff: ECO route stopped on 24 router markers,2.7,0.0,5.5,,24,10003,79.4,65585
 top-a0-eco-1,vlsu,ECO repair on signoff-clean-1 top: route of changed nets left 24 router markers (read against cells),2.7,0.0,5.5,,24,10003,79.4,65585
+top-a0-eco-2,vlsu,ECO with every signal net routed again (0 markers); sign-off found 1 pin at 162.7 ps over 160,1.0,0.0,5.3,,0,10003,79.4,65585
+signoff-clean-2,vlsu_bank,clean-checkout make signoff continued (SIGNOFF PASS under the release bars),26.4,0.0,4.6,,0,6933,56.5,45628
+signoff-clean-2,vlsu_bank_b0,clean-checkout make signoff continued (SIGNOFF PASS under the release bars),20.8,0.0,3.2,,0,7038,,46565
+signoff-clean-2,vlsu,clean-checkout make signoff continued after the transition mend (release bars: 29 passed; ir fails as a tool row),1.0,0.0,5.3,,0,10003,79.4,65585
