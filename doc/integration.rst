@@ -154,8 +154,9 @@ divider must be bypassed or the tester must drive axi_clk directly.
 The top delivers clk to each bank early by the bank's insertion delay, so that the banks'
 registers and the top's are clocked together. The plan puts the top's clk registers about
 550 ps behind the clk port at SS. The measured insertion delay of the block, from the clk
-port to the mean arrival at the top's registers, is 569.2 ps at SS and 348.3 ps at FF, and
-axi_clk reaches its registers at 605.8 ps and 351.9 ps (run top-a0-route-8). Setup uncertainty is 30 ps, and hold uncertainty is 5 ps in A0 and 10 ps in B0. The
+port to the mean arrival at the top's registers, is 570.6 ps at SS and 349.3 ps at FF, and
+axi_clk reaches its registers at 605.7 ps and 351.9 ps (run signoff-clean-2, make's
+rebuild of the A0 top; 569.2, 348.3, 605.8 and 351.9 ps in top-a0-route-8). Setup uncertainty is 30 ps, and hold uncertainty is 5 ps in A0 and 10 ps in B0. The
 chip's own skew to the block's clock ports is outside these figures.
 
 Resets
@@ -308,7 +309,7 @@ levels' shares add because their drops add. The chip's drop down to the M9 pins 
 it. The analysis assumes 1.5 mW for each of the 40 SRAMs (60 mW), and the standard cells'
 power comes from the testbench's sustained workload. The measured drop is 0.73% in a bank
 (run bank-a0-route-10). At the top the sign-off analysis hangs each bank's whole current on
-one node of its pin straps and reads 3.44% there, while the project's own analysis, with each
+one node of its pin straps and reads 3.44% there (also on make's rebuild, signoff-clean-2), while the project's own analysis, with each
 bank's current spread along its pins, reads at most 1.26% (runs top-a0-route-6 and
 top-a0-route-8).
 
@@ -386,9 +387,10 @@ a load has no parasitics. Each report starts with its WNS, TNS and failing endpo
 lists the 20 worst endpoints and the three worst paths of each clock. The B0 reports come
 from the B0 flow's own timing step, one corner a session, and give setup and hold at each
 corner. The table gives the worst slack of each level's own sign-off run, in which the top
-is timed on the bank's Liberty views (runs bank-a0-route-10 and top-a0-route-8, and for
-B0 bank-b0-eco-6 and top-b0-eco-7). The top's A0 func setup figure is the lock-up latch
-of chain 7, which borrows 2.2 ps.
+is timed on the bank's Liberty views (runs bank-a0-route-10 and signoff-clean-2, make's
+rebuild of the A0 top, and for B0 bank-b0-eco-6 and top-b0-eco-7, whose top was built on
+top-a0-route-8). The top's A0 func setup figure is the lock-up latch of chain 7, which
+borrows nothing.
 
 .. list-table::
    :header-rows: 1
@@ -405,10 +407,10 @@ of chain 7, which borrows 2.2 ps.
      - +3,191.5 ps
      - +4.6 ps
    * - vlsu A0
-     - 0.0 ps
-     - +5.6 ps
-     - +4,323.2 ps
-     - +5.6 ps
+     - +1.0 ps
+     - +5.3 ps
+     - +4,323.0 ps
+     - +5.3 ps
    * - vlsu_bank B0
      - +20.8 ps
      - +3.2 ps

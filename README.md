@@ -14,17 +14,20 @@ The design is **not signed off**, because the top's static IR-drop check, in bot
 hangs each bank copy's whole current on one node and stays on the pending list as a fault
 of the analysis. Every other sign-off check passes:
 
-- A0: the bank of run bank-a0-route-10 (built by make from commit 27ad58a) gives SIGNOFF
-  PASS. The top of run top-a0-route-8 (commit 5c23d61) was built on it and gives SIGNOFF
-  OPEN, with only the IR row open. Flat timing and skew across the hierarchy pass at SS
-  and FF.
+- A0, rebuilt by `make signoff` from a clean checkout (runs signoff-clean-1 and
+  signoff-clean-2, last at commit 45bd74a): the bank, equal in every figure to
+  bank-a0-route-10, gives SIGNOFF PASS under the release bars. The top built on it passes
+  29 checks under the release bars, DRC, LVS, equivalence and levels among them, and fails
+  only ir, whose 'tool:' row the release bars do not admit. Flat timing and skew across the
+  hierarchy pass at SS and FF.
 - B0, made by ECO scripts on the routed A0 databases: the bank of run bank-b0-eco-6 (commit
   75dfdbb, abstract by 7babf0b) gives SIGNOFF PASS. The top of run top-b0-eco-7 was built on
   it (commit b2c75a3) and gives SIGNOFF OPEN, with only the IR row open. Flat timing of B0
   passes.
-- `make signoff` from a clean checkout of commit 24ed396 (run signoff-clean-1) rebuilt the
-  bank of both revisions, equal in every figure to the runs above, and both gave SIGNOFF
-  PASS under the release bars. It stopped at the top's ECO stage (see Open).
+- `make signoff` from a clean checkout, started at commit 24ed396 and continued in the same
+  build folder to 45bd74a, rebuilt the bank of both revisions (SIGNOFF PASS under the
+  release bars) and the A0 top. Its B0 top had not finished its sign-off run when these
+  figures were written (see Open), so the B0 top's figures still come from top-b0-eco-7.
 
 Open beyond the sign-off are three targets of the specification, each missed by three or
 more different attempts and listed with its best figure and cause as the project's own rows
@@ -37,7 +40,8 @@ scan inputs. The sign-off's own open rows (IR at both tops) are in the same file
 ## Targets and results
 
 Figures come from the runs named, whose records in `runs/` give the details, and from the
-commits named there. A0 is bank-a0-route-10 and top-a0-route-8, and B0 is bank-b0-eco-6 and
+commits named there. A0 is bank-a0-route-10 (which make's rebuild in signoff-clean-1 equals)
+and the top of signoff-clean-2 (make's rebuild at commit 45bd74a); B0 is bank-b0-eco-6 and
 top-b0-eco-7.
 Figures that rest on the typical-only SRAM model are estimates.
 
@@ -45,24 +49,24 @@ Figures that rest on the typical-only SRAM model are estimates.
 |---|---|---|---|
 | Bank setup at SS, routed | WNS 0 | +26.4 ps (estimate) | +20.8 ps (estimate) |
 | Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.64 and 5.97 ps), the next at 7.04 ps | +3.2 ps with 10 ps uncertainty (estimate) |
-| Top setup at SS, routed | WNS 0 | 0.0 ps at the lock-up latch of chain 7, which borrows 2.2 ps; +19.6 ps at the next endpoint | +11.2 ps (top-b0-eco-7) |
-| Top hold at FF, routed | 0 | +5.6 ps | +4.0 ps with 10 ps uncertainty |
-| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +0.9 ps (func), +1.6 ps (scan) | pass; hold at FF +3.2 ps (func), +3.3 ps (scan) with 10 ps uncertainty |
-| Skew across the hierarchy | at most 100 ps | 95.3 ps at SS, 51.0 ps at FF | 94.1 ps at SS, 52.9 ps at FF |
-| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels | bank: none over (worst 113.9 ps); top: none over (worst 115.5 ps) |
+| Top setup at SS, routed | WNS 0 | +1.0 ps at the lock-up latch of chain 7, which borrows nothing; +22.5 ps at the next endpoint | +11.2 ps (top-b0-eco-7) |
+| Top hold at FF, routed | 0 | +5.3 ps | +4.0 ps with 10 ps uncertainty |
+| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +4.8 ps (func); setup at SS +22.5 ps (func) | pass; hold at FF +3.2 ps (func), +3.3 ps (scan) with 10 ps uncertainty |
+| Skew across the hierarchy | at most 100 ps | 95.5 ps at SS, 48.2 ps at FF | 94.1 ps at SS, 52.9 ps at FF |
+| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels; top worst 154.9 ps | bank: none over (worst 113.9 ps); top: none over (worst 115.5 ps) |
 | Clock pins at TT, port-register spread | 60 ps, the port budget | pass at both levels | as A0 (tree frozen) |
 | Bank register spread | at most 50 ps | 56.1 ps at SS (276.2 to 332.3 ps) | as A0 |
-| Top register spread | at most 50 ps | 95.3 ps at SS (522.7 to 618.0 ps) | as A0 |
+| Top register spread | at most 50 ps | 95.5 ps at SS (524.4 to 619.9 ps) | as A0 (95.3 ps in top-a0-route-8) |
 | Bank cells | 26,000 first estimate | 34,755 at synthesis, 45,628 routed (ENTRIES 24) | 46,565 |
-| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,565 routed | 66,517 |
+| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,585 routed | 66,517 |
 | Bank utilization | 56% within 2 points | 56.5% routed | 57.2% |
 | Bank outline | die at most 17,200 um2 | 130.0 x 129.6 um, 16,852 um2 | as A0 |
 | Top outline | die at most 106,000 um2 | 188.4 x 548.6 um, 103,337 um2 | as A0 |
 | Channels between banks | at most 10 um | 8.64 um | as A0 |
-| SLVT share | at most 28% of cells a level | 1.1% bank, 0.45% top | 2.04% bank, 1.71% top |
-| Hold-cell area | under 8% of cell area | 7.11% bank, 6.21% top | 7.03% bank, 6.31% top |
+| SLVT share | at most 28% of cells a level | 1.09% bank, 0.46% top | 2.04% bank, 1.71% top |
+| Hold-cell area | under 8% of cell area | 7.11% bank, 6.23% top | 7.03% bank, 6.31% top |
 | Changed cells | at most 4% | | bank 1,335 of 45,628 (2.9%), top 1,668 of 65,565 (2.5%) |
-| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them, 1.26% with each bank's current along its pins (own check) | bank 0.73%; top 3.45% as the command draws it |
+| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them (signoff-clean-2), 1.26% with each bank's current along its pins (own check, top-a0-route-8) | bank 0.73%; top 3.45% as the command draws it |
 | DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | pass at both levels; the B0 bank's abstract equals A0's |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
@@ -83,9 +87,17 @@ Closed:
 - The whole flow in make for both levels from synthesis to GDS and the bank's views, and the
   B0 ECO of each level (`make bank-b0`, `make top-b0`). Make reruns a stage when its inputs'
   content changes, the level's setup script included (commit 27ad58a).
-- The bank: SIGNOFF PASS in A0 (bank-a0-route-10) and in B0 (bank-b0-eco-6).
+- The bank: SIGNOFF PASS in A0 (bank-a0-route-10) and in B0 (bank-b0-eco-6), and again
+  under the release bars on make's rebuild from a clean checkout (signoff-clean-1 and -2).
 - At the top: setup, hold, transition, clock pins and port skew, equivalence, RTL names,
-  DRC, LVS and the levels check, in A0 (top-a0-route-8) and B0 (top-b0-eco-7).
+  DRC, LVS and the levels check, in A0 (make's rebuild, signoff-clean-2) and B0
+  (top-b0-eco-7).
+- The top's ECO stage under make from a clean checkout: the route of the changed nets alone
+  left 24 router markers there, most of them on untouched nets among the address queues'
+  crowded cells (top-a0-eco-1). The ECO now draws every signal net again from its guides,
+  as the B0 ECO does, and leaves none (commit 58af753, top-a0-eco-2); a last step swaps the
+  drivers of transitions within 5% of the limit to SLVT on the final wires (commit
+  45bd74a), since the new route had left one pin at 162.7 ps.
 - Hold cells under 8% at both levels and in both revisions: the top's hold cells are shrunk
   to the smallest delay cell that keeps 15 ps of hold slack after each repair (commit
   1a3e3c4; 9.08% in top-a0-route-6, 6.21% in top-a0-route-8).
@@ -97,36 +109,37 @@ Closed:
   75dfdbb); the top's A0 ECO readies its tree's one slow trunk net for 120 ps (5c23d61).
 - The hand-off sets of both revisions: `make handoff-a0` (25 files, from bank-a0-route-10
   and top-a0-route-8) and `make handoff-b0` (27 files, from bank-b0-eco-6 and top-b0-eco-7).
+  They have not been collected again from make's rebuilt top.
 - Placement pictures of both levels with units and macros marked (`make pictures`).
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
 - Static IR drop at the top, as the command draws each bank's current at one node (pending,
   'tool:'; tried again with signoff 1.6d on top-a0-route-6, and in the runs of top-a0-route-7
-  and -8 and top-b0-eco-7, with the same result). An own analysis with the bank's current
+  and -8, top-b0-eco-7 and signoff-clean-2, with the same result). An own analysis with the bank's current
   spread along its pins stands in.
 - Release 1.0, since the IR row keeps the top of both revisions from SIGNOFF PASS.
-- The split of the skew budget: the bank's registers spread 56.1 ps and the top's 95.3 ps at
+- The split of the skew budget: the bank's registers spread 56.1 ps and the top's 95.5 ps at
   SS, against 50 ps each, although the whole meets its 100 ps. Each level's spread was missed
   by three or more different trees and stands in `signoff/pending` (rows
   own:bank_register_spread and own:top_register_spread, with the runs and causes).
 - The bank's hold margin: two scan inputs are under the 6 ps kept for flat timing (4.64 and
-  5.97 ps). Flat hold at FF is +0.9 ps at bank 3's response-data inputs (top-a0-route-8).
+  5.97 ps). Flat hold at FF is +4.8 ps on make's rebuild (signoff-clean-2), at a top register;
+  it was +0.9 ps at bank 3's response-data inputs in top-a0-route-8.
   Four hold-repair settings missed it against the 8% hold-cell cap; it stands in
   `signoff/pending` (row own:bank_hold_margin).
-- Thin margins of the A0 top (top-a0-route-8): setup at SS is 0.0 ps at the lock-up latch of
-  chain 7, which borrows 2.2 ps from the latch, and flat hold at FF is +0.9 ps.
-- `make signoff` from a clean checkout has not been run to its end, and release 1.0 is not
-  made. Run signoff-clean-1 (`make -j4 signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean
-  clone of commit 24ed396) rebuilt both banks of both revisions, equal in every stage figure
-  to bank-a0-route-10 and bank-b0-eco-6, and both gave SIGNOFF PASS under the release bars.
-  It stopped at the top's ECO stage: the rebuilt top's extracted wires differ slightly from
-  top-a0-route-7's, its repair added 33 cells instead of 14, and their route left 24 router
-  markers on M2. Three rounds that routed the markers' nets and their neighbours again
-  (commit 796f95b, taken back) left the same 24 markers each time, so the cause lies in the
-  added cells' places. The A0 top's figures above therefore come from top-a0-route-8, which make
-  has not repeated. On the machine of that run, the longest chain (bank, top, top B0 and its
-  sign-off run) takes about eight hours, an estimate from its stage times.
+- Thin margins of the A0 top (signoff-clean-2): setup at SS is +1.0 ps at the lock-up latch of
+  chain 7 (the next endpoint +22.5 ps), and hold at FF +5.3 ps.
+- `make signoff` from a clean checkout has not been run to its end in one piece, and release
+  1.0 is not made. Started at commit 24ed396 (signoff-clean-1) and continued in the same
+  build folder to 45bd74a (signoff-clean-2), it rebuilt both banks of both revisions, which
+  pass under the release bars, and the A0 top, which passes every check there but ir. The
+  rebuilt B0 top's ECO and its sign-off run were still running when these figures were
+  written, so the B0 top's figures come from top-b0-eco-7, built on top-a0-route-8. Even
+  with every other check passing, the release bars fail the top of both revisions on the
+  ir row, which they do not admit as pending. The whole chain was estimated at about eight
+  hours on the machine of signoff-clean-1, as long as a working session, so it needs the
+  build cache kept between sessions.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
