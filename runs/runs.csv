@@ -89,3 +89,4 @@ top-a0-eco-2,vlsu,ECO with every signal net routed again (0 markers); sign-off f
 signoff-clean-2,vlsu_bank,clean-checkout make signoff continued (SIGNOFF PASS under the release bars),26.4,0.0,4.6,,0,6933,56.5,45628
 signoff-clean-2,vlsu_bank_b0,clean-checkout make signoff continued (SIGNOFF PASS under the release bars),20.8,0.0,3.2,,0,7038,,46565
 signoff-clean-2,vlsu,clean-checkout make signoff continued after the transition mend (release bars: 29 passed; ir fails as a tool row),1.0,0.0,5.3,,0,10003,79.4,65585
+signoff-clean-2,vlsu_b0,clean-checkout make signoff continued: B0 top ECO on the rebuilt A0 top (flow timing; sign-off run not finished),15.1,0.0,4.0,,0,10105,,66522

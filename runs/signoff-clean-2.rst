@@ -83,6 +83,43 @@ The top's own registers spread 95.5 ps at SS, against the 50 ps share of
 the specification; scripts/clock_spread.tcl on this top gives the cause,
 now written in the pending row own:top_register_spread.
 
+Top B0 on the rebuilt A0 top
+----------------------------
+
+Make built the B0 top by its ECO scripts on the mended A0 top and on the
+B0 bank of signoff-clean-1 (the first attempt, on the A0 top before the
+mend, was stopped with make at 02:09)::
+
+    b0: 648 drivers swapped to SLVT
+    b0: misses after repair: none
+    b0: the route of every signal net left 0 router markers and 0 nets without wires
+    b0: misses after the first route: 9 pins over their transition limit
+    b0: misses after mend: none
+    b0: round 1 left 0 router markers and 0 nets without wires
+    b0: misses after the first route: none
+    b0: cells_added 937 + cells_resized 657 + cells_moved 3 = 1597 of 65585 counted cells (2.44%), limit 2623 (4%)
+
+The B0 flow's own timing, one corner a session on the extracted wires::
+
+    b0_func_SS: setup wns 15.1 tns 0.0 ps, hold wns 12.0 tns 0.0 ps, worst transition 113.9 ps against 120, 0 pins over their transition limit, SLVT 1.64% of 66522 cells, 9443 hold cells (6.33% of cell area 10105 um2)
+    b0_func_FF: setup wns 158.7 tns 0.0 ps, hold wns 4.0 tns 0.0 ps, worst transition 108.7 ps against 120, 0 pins over their transition limit, SLVT 1.64% of 66522 cells, 9443 hold cells (6.33% of cell area 10105 um2)
+    b0_scan_FF: setup wns 4603.2 tns 0.0 ps, hold wns 5.6 tns 0.0 ps, worst transition 108.7 ps against 120, 0 pins over their transition limit, SLVT 1.64% of 66522 cells, 9443 hold cells (6.33% of cell area 10105 um2)
+
+=============================== ====================== ======================
+Top B0, extracted               top-b0-eco-7           this run
+=============================== ====================== ======================
+Setup at SS (ps)                +11.2                  +15.1
+Hold at FF, 10 ps unc. (ps)     +4.0                   +4.0
+Worst transition (ps)           115.5                  113.9
+SLVT share                      1.71%                  1.64%
+Hold cells, share of cell area  6.31%                  6.33%
+Changed cells                   1,668 (2.54%)          1,597 (2.44%)
+=============================== ====================== ======================
+
+The B0 top's sign-off run (signoff-vlsu_b0) started at about 04:24 and
+had not ended when this record was written; nor had the own checks of B0,
+which read its output.
+
 Stage times
 -----------
 
@@ -97,4 +134,6 @@ top final fill and extraction       336 s
 top transition mend                 207 s
 top GDS                             85 s
 top sign-off run (alone)            3,967 s
+B0 top ECO repair and full route    3,653 s
+B0 top mends (two) and rechecks     3,319 s
 ==================================  ===========
