@@ -75,6 +75,12 @@ Own checks of A0
     PASS hold_buffers: bank 7.11%; top 9276 hold buffers, 622.7 of 10002.7 um2 (6.23%)
     PASS flat_timing func SS: setup WNS 22.5 ps (clock_gate_copy_52/ENA), hold WNS 9.8 ps
     PASS clock_skew func SS: clk 95.5 ps over 43224 registers (top 12624 at 524.4 to 619.9, mean 570.6; bank means 562.3 to 581.4)
+    PASS flat_timing func FF: setup WNS 168.5 ps (scan_lockup_clk/D), hold WNS 4.8 ps (u_cmpl.vrd_stamp_q[16]$_DFF_P_/D)
+    PASS clock_skew func FF: clk 48.2 ps over 43224 registers
+    PASS flat_timing scan SS: setup WNS 4323.0 ps, hold WNS 27.0 ps
+    PASS flat_timing scan FF: setup WNS 4610.8 ps, hold WNS 4.8 ps (u_cmpl.vrd_stamp_q[16]$_DFF_P_/D)
+    PASS ir_banks VDD: worst 8.80 mV (1.26%) at u_bank0 VDD pin (73.13, 544.14)
+    PASS ir_banks VSS: worst 7.74 mV (1.11%) at u_rob.g_sram[5].u_sram.u_macro (28.37, 232.18)
     PASS scan_shift vlsu_bank: 8 chains, 7650 of 7650 scan flops
     PASS scan_shift vlsu: 8 chains, 43272 of 43272 scan flops, lengths 3879 to 5631
     PASS four_state vlsu_bank, vlsu: all control outputs known from cycle 8 of reset

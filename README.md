@@ -51,7 +51,7 @@ Figures that rest on the typical-only SRAM model are estimates.
 | Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.64 and 5.97 ps), the next at 7.04 ps | +3.2 ps with 10 ps uncertainty (estimate) |
 | Top setup at SS, routed | WNS 0 | +1.0 ps at the lock-up latch of chain 7, which borrows nothing; +22.5 ps at the next endpoint | +11.2 ps (top-b0-eco-7) |
 | Top hold at FF, routed | 0 | +5.3 ps | +4.0 ps with 10 ps uncertainty |
-| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +4.8 ps (func); setup at SS +22.5 ps (func) | pass; hold at FF +3.2 ps (func), +3.3 ps (scan) with 10 ps uncertainty |
+| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +4.8 ps (func and scan); setup at SS +22.5 ps (func) | pass; hold at FF +3.2 ps (func), +3.3 ps (scan) with 10 ps uncertainty |
 | Skew across the hierarchy | at most 100 ps | 95.5 ps at SS, 48.2 ps at FF | 94.1 ps at SS, 52.9 ps at FF |
 | Transition | 160 ps in A0, 120 ps in B0 | pass at both levels; top worst 154.9 ps | bank: none over (worst 113.9 ps); top: none over (worst 115.5 ps) |
 | Clock pins at TT, port-register spread | 60 ps, the port budget | pass at both levels | as A0 (tree frozen) |
@@ -66,7 +66,7 @@ Figures that rest on the typical-only SRAM model are estimates.
 | SLVT share | at most 28% of cells a level | 1.09% bank, 0.46% top | 2.04% bank, 1.71% top |
 | Hold-cell area | under 8% of cell area | 7.11% bank, 6.23% top | 7.03% bank, 6.31% top |
 | Changed cells | at most 4% | | bank 1,335 of 45,628 (2.9%), top 1,668 of 65,565 (2.5%) |
-| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them (signoff-clean-2), 1.26% with each bank's current along its pins (own check, top-a0-route-8) | bank 0.73%; top 3.45% as the command draws it |
+| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them (signoff-clean-2), 1.26% with each bank's current along its pins (own check, signoff-clean-2) | bank 0.73%; top 3.45% as the command draws it |
 | DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | pass at both levels; the B0 bank's abstract equals A0's |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
