@@ -122,9 +122,13 @@ Hold cells, share of cell area  6.31%                  6.33%
 Changed cells                   1,668 (2.54%)          1,597 (2.44%)
 =============================== ====================== ======================
 
-The B0 top's sign-off run (signoff-vlsu_b0) started at about 04:24 and
-had not ended when this record was written; nor had the own checks of B0,
-which read its output.
+The B0 top's sign-off run (signoff-vlsu_b0, release bars) started at
+about 04:24 and had not ended when this record was written; nor had the own
+checks of B0, which read its output. By 05:01 it had passed 20 checks and
+failed none: lock, size, design, structure, crossings, equiv, rtl, bench,
+placement, frozen (10 of 10), coverage, grid, parasitics, electrical,
+slack, corners, lvs, gatesim, macros and power. ir, routing, clocks, drc,
+levels, record and the rest had not yet run.
 
 Stage times
 -----------
