@@ -31,7 +31,7 @@ of the analysis. Every other sign-off check passes:
 
 Open beyond the sign-off are three targets of the specification, each missed by three or
 more different attempts and listed with its best figure and cause as the project's own rows
-of `signoff/pending`: the register spread inside each level (56.1 ps in the bank, 95.3 ps
+of `signoff/pending`: the register spread inside each level (56.1 ps in the bank, 95.5 ps
 among the top's own registers, against 50 ps each) and the bank's 6 ps hold margin on two
 scan inputs. The sign-off's own open rows (IR at both tops) are in the same file.
 
