@@ -203,14 +203,18 @@ $(TOP)/eco.odb: $(TOP)/route.odb $(call stamps,flow/vlsu/setup.tcl flow/vlsu/eco
 	  || (tail -20 $(TOP)/logs/eco.log; exit 1)
 
 # Fill and extraction, then the drivers of transitions near the limit on
-# those wires to SLVT, since the ECO routes every signal net again
-$(TOP)/route/final.odb: $(TOP)/eco.odb $(call stamps,flow/vlsu/setup.tcl flow/lib/hold_eco.tcl flow/vlsu/eco_mend.tcl flow/lib/eco.tcl)
+# those wires to SLVT, since the ECO routes every signal net again, then the
+# M7 and M8 supply straps over the bank copies at half the core's pitch
+$(TOP)/route/final.odb: $(TOP)/eco.odb $(call stamps,flow/vlsu/setup.tcl flow/lib/hold_eco.tcl flow/vlsu/eco_mend.tcl flow/lib/eco.tcl flow/vlsu/bank_grid.tcl)
 	$(call run,top route_final,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) STEP=final \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/route.tcl > $(TOP)/logs/route_final.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/route_final.log; exit 1)
 	$(call run,top eco_mend,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
 	  $(OPENROAD) -no_splash -exit flow/vlsu/eco_mend.tcl > $(TOP)/logs/eco_mend.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/eco_mend.log; exit 1)
+	$(call run,top bank_grid,$(TOP)) env BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/bank_grid.tcl > $(TOP)/logs/bank_grid.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/bank_grid.log; exit 1)
 
 # The bank's GDS is merged into the top's
 $(TOP)/final/vlsu.gds: $(TOP)/route/final.odb $(BANK)/final/vlsu_bank.gds $(call stamps,flow/vlsu/setup.tcl flow/vlsu/final.tcl flow/lib/final.tcl flow/lib/merge_blocks.py)

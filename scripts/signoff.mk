@@ -171,3 +171,16 @@ ir-banks-cases:
 	grep -q "^FAIL ir_banks: .*/no_signoff/vlsu_bank/report.json does not exist" $(OWN_CASES)/ir_banks_no_signoff.log
 	@grep -h "^FAIL ir_banks" $(OWN_CASES)/ir_banks.log $(OWN_CASES)/ir_banks_no_signoff.log
 	@echo "PASS ir-banks-cases: both bad cases failed with their own verdicts"
+
+# The top's ECO database with a signal wire on M7 where bank_grid puts a strap over bank 0,
+# on which that step must stop
+.PHONY: bank-grid-cases
+bank-grid-cases:
+	mkdir -p $(OWN_CASES)
+	env ODB=$(TOP)/eco.odb OUT=$(OWN_CASES)/bank_grid/route/final.odb $(OPENROAD) -no_init -exit tests/cases/spoil_bank_grid.tcl > $(OWN_CASES)/spoil_bank_grid.log 2>&1
+	! env BUILD_DIR=$(OWN_CASES)/bank_grid SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK) \
+	  $(OPENROAD) -no_splash -exit flow/vlsu/bank_grid.tcl > $(OWN_CASES)/bank_grid.log 2>&1
+	grep -q "^bank_grid: spoil_bank_grid has an M7 shape at .* by a new strap" $(OWN_CASES)/bank_grid.log
+	grep -q "^bank_grid: 1 signal shapes on M7 lie by the new straps" $(OWN_CASES)/bank_grid.log
+	@grep -h "^bank_grid: .*spoil\|^bank_grid: 1 signal" $(OWN_CASES)/bank_grid.log
+	@echo "PASS bank-grid-cases: the step stopped on the signal wire by a new strap"
