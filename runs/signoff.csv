@@ -20,20 +20,20 @@ vlsu_b0,bench_gather64_byte_line_cycles,27
 vlsu_b0,bench_gather64_issue_cycles,16
 vlsu_b0,bench_retire64_cycles,8
 vlsu_b0,bench_verdict_latency_max,6
-vlsu_b0,cell_area_um2,10105.6
+vlsu_b0,cell_area_um2,10099.2
 vlsu_b0,core_area_um2,100172
 vlsu_b0,die_area_um2,103337
-vlsu_b0,eco_changed_cells,1668
+vlsu_b0,eco_changed_cells,1572
 vlsu_b0,excepted_endpoints,8
 vlsu_b0,exceptions,10
-vlsu_b0,hold_slack_ns,0.004028
+vlsu_b0,hold_slack_ns,0.003593
 vlsu_b0,max_delays_ns,13.333
 vlsu_b0,period_ns,1.111
-vlsu_b0,power_mw,297.185
-vlsu_b0,setup_slack_ns,0.011246
+vlsu_b0,power_mw,297.184
+vlsu_b0,setup_slack_ns,0.009317
 vlsu_b0,synth_cells,45073
 vlsu_b0,timed_endpoints,58344
-vlsu_b0,wire_length_um,726358
+vlsu_b0,wire_length_um,726262
 vlsu_bank,bench_gather64_byte_line_cycles,27
 vlsu_bank,bench_gather64_issue_cycles,16
 vlsu_bank,bench_retire64_cycles,8
