@@ -296,8 +296,10 @@ Power
    * - vlsu
      - VDD, VSS on M9
      - M1 and M2 rails, M5 and M6 straps every 5.4 um and M7 every 10.8 um, denser M5 and
-       M7 over the reorder SRAMs, and M8 and M9 straps 1.6 um wide every 21.6 um. The
-       banks' M6 pins join the M7 straps.
+       M7 over the reorder SRAMs, and M8 and M9 straps 1.6 um wide every 21.6 um. Over
+       each bank copy, M7 runs every 5.4 um and M8 every 10.8 um; these straps are added
+       on the final routed database, where no signal wire of the top uses M7 over a bank.
+       The banks' M6 pins join the M7 straps.
      - 2.0%
    * - vlsu_bank
      - VDD, VSS on M6
@@ -308,10 +310,10 @@ The static IR-drop limit is 3% per rail, counted from the block's M9 pins, and t
 levels' shares add because their drops add. The chip's drop down to the M9 pins is outside
 it. The analysis assumes 1.5 mW for each of the 40 SRAMs (60 mW), and the standard cells'
 power comes from the testbench's sustained workload. The measured drop is 0.73% in a bank
-(run bank-a0-route-10). At the top the sign-off analysis hangs each bank's whole current on
-one node of its pin straps and reads 3.44% there (also on make's rebuild, signoff-clean-2), while the project's own analysis, with each
-bank's current spread along its pins, reads at most 1.26% (runs top-a0-route-6 and
-top-a0-route-8).
+(run bank-a0-route-10). The sign-off analysis of the top draws each bank copy's current from
+the middle of the bank's M6 pin straps; with the M7 and M8 straps over the banks it reads
+1.34% on VDD and 1.26% on VSS, worst at reorder SRAMs 4 and 5 (run signoff-clean-3), and
+3.44% without them (signoff-clean-2).
 
 Views and hand-off set
 ----------------------
@@ -475,8 +477,8 @@ runs bank-a0-route-10 and top-a0-route-8, and they are recomputed when A0 is reb
 What was not checked
 --------------------
 
-* The block is not yet signed off at every level, and each open item is listed in
-  signoff/pending.
+* The three open targets of the specification (the register spread inside each level and
+  the bank's hold margin) are listed in signoff/pending with their best figures.
 * The platform's fakeregfile_64x64 has a typical Liberty only and no layout. Every timing
   figure that rests on it is an estimate, which includes the bank's slow and fast Liberty
   views, and both GDS files hold the 40 SRAM instances without layout.

@@ -86,5 +86,23 @@ Sign-off
 --------
 
 The sign-off run of the top with the new straps is part of
-signoff-clean-3, which rebuilds both levels from a clean checkout of
-commit 62b90f1; its record gives the ir lines.
+signoff-clean-3, which rebuilt both levels from a clean checkout of
+commit 62b90f1 on another machine. There the step added the same 128
+straps and 3,866 vias, and the ir check passed under the release bars::
+
+    PASS  ir           2 of 2 items passed, 911 s
+    drop/VSS 1.2583 % (at most 2), 8.81 mV at u_rob.g_sram[5].u_sram.u_macro (28.372, 232.176)
+    drop/VDD 1.3449 % (at most 2), 9.41 mV at u_rob.g_sram[4].u_sram.u_macro (28.372, 260.208)
+
+==================  ======================  ======================
+Sign-off ir         signoff-clean-2         signoff-clean-3
+==================  ======================  ======================
+VDD                 3.44%, 24.1 mV,         1.34%, 9.41 mV,
+                    at u_bank0              at reorder SRAM 4
+VSS                 3.03%, 21.2 mV,         1.26%, 8.81 mV,
+                    at u_bank1              at reorder SRAM 5
+==================  ======================  ======================
+
+The top gave SIGNOFF PASS in that run. The rows vlsu:ir and vlsu_b0:ir
+are removed from signoff/pending (commit 9181b00): the figure came from
+the top's grid over the banks, not from a fault of the analysis.

@@ -10,30 +10,30 @@ order to the register file, eight elements a cycle. The block is built in ASAP7 
 at SS, 0.63 V, 100 C, as two levels: the bank partition `vlsu_bank`, hardened once and
 placed four times, and the top `vlsu`.
 
-The design is **not signed off**, because the top's static IR-drop check, in both revisions,
-hangs each bank copy's whole current on one node and stays on the pending list as a fault
-of the analysis. Every other sign-off check passes:
+Both revisions are built by `make signoff` from a clean checkout in one piece (run
+signoff-clean-3, started at commit 62b90f1 with an empty build folder on a new machine, and
+moved to 9181b00 before any sign-off run; no stage input changed). Under the release bars:
 
-- A0, rebuilt by `make signoff` from a clean checkout (runs signoff-clean-1 and
-  signoff-clean-2, last at commit 45bd74a): the bank, equal in every figure to
-  bank-a0-route-10, gives SIGNOFF PASS under the release bars. The top built on it passes
-  29 checks under the release bars, DRC, LVS, equivalence and levels among them, and fails
-  only ir, whose 'tool:' row the release bars do not admit. Flat timing and skew across the
-  hierarchy pass at SS and FF.
-- B0, made by ECO scripts on the routed A0 databases: the bank of run bank-b0-eco-6 (commit
-  75dfdbb, abstract by 7babf0b) gives SIGNOFF PASS. The top of run top-b0-eco-7 was built on
-  it (commit b2c75a3) and gives SIGNOFF OPEN, with only the IR row open. Flat timing of B0
-  passes.
-- `make signoff` from a clean checkout, started at commit 24ed396 and continued in the same
-  build folder to 45bd74a, rebuilt the bank of both revisions (SIGNOFF PASS under the
-  release bars) and the A0 top. Its B0 top had not finished its sign-off run when these
-  figures were written (see Open), so the B0 top's figures still come from top-b0-eco-7.
+- A0: SIGNOFF PASS at the bank and at the top. The top passes its static IR-drop check for
+  the first time (1.34% on VDD, 1.26% on VSS, against 2%), on M7 and M8 straps that the flow
+  now adds over the bank copies (commit 62b90f1, run top-a0-grid-1): the drop had come from
+  the top's grid over the banks, not from the analysis, and the two ir rows left the
+  pending list. The bank's first run there found no lock folder; its lock check passed
+  alone and in a second release run of the bank (see signoff-clean-3).
+- B0: SIGNOFF PASS at the bank. The B0 top passed every check but record, whose row came
+  from top-b0-eco-7, built on an earlier A0 top; the record was written again from this
+  build (commit 6ad48a3) and the B0 top's release run repeated (see signoff-clean-3 for
+  its verdict).
+- The own checks of both revisions pass: flat timing and skew across the hierarchy at SS
+  and FF in func and scan, utilization, outline, channels, SLVT, hold cells, the frozen
+  items of B0, the top's drop with each bank's current along its pins, and the scan-shift
+  and four-state simulations.
 
 Open beyond the sign-off are three targets of the specification, each missed by three or
 more different attempts and listed with its best figure and cause as the project's own rows
-of `signoff/pending`: the register spread inside each level (56.1 ps in the bank, 95.5 ps
+of `signoff/pending`: the register spread inside each level (56.1 ps in the bank, 95.0 ps
 among the top's own registers, against 50 ps each) and the bank's 6 ps hold margin on two
-scan inputs. The sign-off's own open rows (IR at both tops) are in the same file.
+scan inputs. The A0 top's setup margin is thin (+0.4 ps at the lock-up latch of chain 7).
 
 <img src="runs/top-a0-floorplan.png" alt="Placed top with its four banks and units" width="150">
 
@@ -41,39 +41,39 @@ scan inputs. The sign-off's own open rows (IR at both tops) are in the same file
 
 Figures come from the runs named, whose records in `runs/` give the details, and from the
 commits named there. A0 is bank-a0-route-10 (which make's rebuild in signoff-clean-1 equals)
-and the top of signoff-clean-2 (make's rebuild at commit 45bd74a); B0 is bank-b0-eco-6 and
-top-b0-eco-7.
+and make's rebuild of both levels and revisions in signoff-clean-3 (commit 9181b00), whose
+banks equal bank-a0-route-10 and bank-b0-eco-6.
 Figures that rest on the typical-only SRAM model are estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
 | Bank setup at SS, routed | WNS 0 | +26.4 ps (estimate) | +20.8 ps (estimate) |
 | Bank hold at FF, routed | 0, and 6 ps of margin in A0 | +4.6 ps (estimate); two scan inputs under 6 ps (4.64 and 5.97 ps), the next at 7.04 ps | +3.2 ps with 10 ps uncertainty (estimate) |
-| Top setup at SS, routed | WNS 0 | +1.0 ps at the lock-up latch of chain 7, which borrows nothing; +22.5 ps at the next endpoint | +11.2 ps (top-b0-eco-7) |
-| Top hold at FF, routed | 0 | +5.3 ps | +4.0 ps with 10 ps uncertainty |
-| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +4.8 ps (func and scan); setup at SS +22.5 ps (func) | pass; hold at FF +3.2 ps (func), +3.3 ps (scan) with 10 ps uncertainty |
-| Skew across the hierarchy | at most 100 ps | 95.5 ps at SS, 48.2 ps at FF | 94.1 ps at SS, 52.9 ps at FF |
-| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels; top worst 154.9 ps | bank: none over (worst 113.9 ps); top: none over (worst 115.5 ps) |
+| Top setup at SS, routed | WNS 0 | +0.4 ps at the lock-up latch of chain 7 (u_bank3/scan_out[7] to scan_lockup_clk/D) | +9.3 ps |
+| Top hold at FF, routed | 0 | +5.3 ps | +3.6 ps with 10 ps uncertainty |
+| Flat timing across the hierarchy | setup and hold 0, func and scan, SS and FF | pass; hold at FF +0.9 ps (func), +1.0 ps (scan); setup at SS +28.8 ps (func) | pass; hold at FF +3.2 ps (func), +3.3 ps (scan) with 10 ps uncertainty |
+| Skew across the hierarchy | at most 100 ps | 95.0 ps at SS, 50.9 ps at FF | 94.3 ps at SS, 52.3 ps at FF |
+| Transition | 160 ps in A0, 120 ps in B0 | pass at both levels; top worst 153.3 ps | bank: none over (worst 113.9 ps); top: none over (worst 113.8 ps) |
 | Clock pins at TT, port-register spread | 60 ps, the port budget | pass at both levels | as A0 (tree frozen) |
 | Bank register spread | at most 50 ps | 56.1 ps at SS (276.2 to 332.3 ps) | as A0 |
-| Top register spread | at most 50 ps | 95.5 ps at SS (524.4 to 619.9 ps) | as A0 (95.3 ps in top-a0-route-8) |
+| Top register spread | at most 50 ps | 95.0 ps at SS (522.8 to 617.8 ps) | as A0 (tree frozen) |
 | Bank cells | 26,000 first estimate | 34,755 at synthesis, 45,628 routed (ENTRIES 24) | 46,565 |
-| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,585 routed | 66,517 |
+| Top cells | 19,000 first estimate | 45,073 at synthesis, 65,565 routed | 66,473 |
 | Bank utilization | 56% within 2 points | 56.5% routed | 57.2% |
 | Bank outline | die at most 17,200 um2 | 130.0 x 129.6 um, 16,852 um2 | as A0 |
 | Top outline | die at most 106,000 um2 | 188.4 x 548.6 um, 103,337 um2 | as A0 |
 | Channels between banks | at most 10 um | 8.64 um | as A0 |
-| SLVT share | at most 28% of cells a level | 1.09% bank, 0.46% top | 2.04% bank, 1.71% top |
-| Hold-cell area | under 8% of cell area | 7.11% bank, 6.23% top | 7.03% bank, 6.31% top |
-| Changed cells | at most 4% | | bank 1,335 of 45,628 (2.9%), top 1,668 of 65,565 (2.5%) |
-| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 3.44% at the bank copies as the command draws them (signoff-clean-2), 1.26% with each bank's current along its pins (own check, signoff-clean-2) | bank 0.73%; top 3.45% as the command draws it |
+| SLVT share | at most 28% of cells a level | 1.09% bank, 0.46% top | 2.04% bank, 1.63% top |
+| Hold-cell area | under 8% of cell area | 7.11% bank, 6.21% top | 7.03% bank, 6.32% top |
+| Changed cells | at most 4% | | bank 1,335 of 45,628 (2.9%), top 1,572 of 65,565 (2.4%) |
+| IR drop | 1% bank, 2% top, 3% in all | bank 0.73%; top 1.34% VDD, 1.26% VSS at the reorder SRAMs (3.44% before the straps over the banks) | bank 0.73%; top passes (signoff-clean-3) |
 | DRC, LVS, equivalence, RTL names, levels | clean | pass at both levels | pass at both levels; the B0 bank's abstract equals A0's |
 | 64-element gather issue | 16 cycles | 16 | same RTL |
 | Verdict latency | at most 6 cycles | 6 (PERF_VLAT) | same RTL |
 | 64-element retire | 8 cycles | 8 | same RTL |
 | One-line byte gather | at most 32 cycles | 27 | same RTL |
 | Line and branch coverage, mutants | 90% each; 26 of 30 and 14 of 20 | pass at both levels | same RTL |
-| Scan shift through every chain | passes | passes on both routed levels (top: 8 chains, 43,272 flops, 3,879 to 5,631 a chain) | passes on both B0 levels (top-b0-eco-7) |
+| Scan shift through every chain | passes | passes on both routed levels (top: 8 chains, 43,272 flops, 3,879 to 5,631 a chain) | passes on both B0 levels |
 | Control outputs known after reset (four-state) | none unknown | none at either level | same RTL |
 
 ## Status
@@ -88,10 +88,17 @@ Closed:
   B0 ECO of each level (`make bank-b0`, `make top-b0`). Make reruns a stage when its inputs'
   content changes, the level's setup script included (commit 27ad58a).
 - The bank: SIGNOFF PASS in A0 (bank-a0-route-10) and in B0 (bank-b0-eco-6), and again
-  under the release bars on make's rebuild from a clean checkout (signoff-clean-1 and -2).
-- At the top: setup, hold, transition, clock pins and port skew, equivalence, RTL names,
-  DRC, LVS and the levels check, in A0 (make's rebuild, signoff-clean-2) and B0
-  (top-b0-eco-7).
+  under the release bars on make's rebuild from a clean checkout (signoff-clean-1 to -3).
+- The top in A0: SIGNOFF PASS under the release bars on make's rebuild (signoff-clean-3),
+  static IR drop included (1.34% VDD, 1.26% VSS). The drop at the bank copies (3.44%) came
+  from the top's grid: the analysis draws each bank's current from the middle of its M6 pin
+  straps, 5 um of M6 and up to 10.8 um of M7 from the M8 straps. The flow now adds M7
+  straps every 5.4 um and M8 every 10.8 um over each bank copy on the final routed
+  database (flow/vlsu/bank_grid.tcl, commit 62b90f1, run top-a0-grid-1), and stops on a
+  signal shape by a new strap (`make bank-grid-cases`).
+- The top in B0: every check passes on make's rebuild, record aside, whose row came from an
+  earlier B0 top and was written again (commit 6ad48a3); see signoff-clean-3 for the
+  repeated release run.
 - The top's ECO stage under make from a clean checkout: the route of the changed nets alone
   left 24 router markers there, most of them on untouched nets among the address queues'
   crowded cells (top-a0-eco-1). The ECO now draws every signal net again from its guides,
@@ -109,37 +116,27 @@ Closed:
   75dfdbb); the top's A0 ECO readies its tree's one slow trunk net for 120 ps (5c23d61).
 - The hand-off sets of both revisions: `make handoff-a0` (25 files, from bank-a0-route-10
   and top-a0-route-8) and `make handoff-b0` (27 files, from bank-b0-eco-6 and top-b0-eco-7).
-  They have not been collected again from make's rebuilt top.
+  They have not been collected again from the rebuild of signoff-clean-3.
 - Placement pictures of both levels with units and macros marked (`make pictures`).
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
-- Static IR drop at the top, as the command draws each bank's current at one node (pending,
-  'tool:'; tried again with signoff 1.6d on top-a0-route-6, and in the runs of top-a0-route-7
-  and -8, top-b0-eco-7 and signoff-clean-2, with the same result). An own analysis with the bank's current
-  spread along its pins stands in.
-- Release 1.0, since the IR row keeps the top of both revisions from SIGNOFF PASS.
-- The split of the skew budget: the bank's registers spread 56.1 ps and the top's 95.5 ps at
-  SS, against 50 ps each, although the whole meets its 100 ps. Each level's spread was missed
-  by three or more different trees and stands in `signoff/pending` (rows
-  own:bank_register_spread and own:top_register_spread, with the runs and causes).
+- Release 1.0 is not named: the B0 top's repeated release run, after its record was
+  written again, is in signoff-clean-3 if it ended before this README was written.
+- The split of the skew budget: the bank's registers spread 56.1 ps and the top's 95.0 ps at
+  SS (signoff-clean-3), against 50 ps each, although the whole meets its 100 ps. Each
+  level's spread was missed by three or more different trees and stands in
+  `signoff/pending` (rows own:bank_register_spread and own:top_register_spread, with the
+  runs and causes).
 - The bank's hold margin: two scan inputs are under the 6 ps kept for flat timing (4.64 and
-  5.97 ps). Flat hold at FF is +4.8 ps on make's rebuild (signoff-clean-2), at a top register;
-  it was +0.9 ps at bank 3's response-data inputs in top-a0-route-8.
+  5.97 ps). Flat hold at FF is +0.9 ps at bank 3's response-data inputs (signoff-clean-3).
   Four hold-repair settings missed it against the 8% hold-cell cap; it stands in
   `signoff/pending` (row own:bank_hold_margin).
-- Thin margins of the A0 top (signoff-clean-2): setup at SS is +1.0 ps at the lock-up latch of
-  chain 7 (the next endpoint +22.5 ps), and hold at FF +5.3 ps.
-- `make signoff` from a clean checkout has not been run to its end in one piece, and release
-  1.0 is not made. Started at commit 24ed396 (signoff-clean-1) and continued in the same
-  build folder to 45bd74a (signoff-clean-2), it rebuilt both banks of both revisions, which
-  pass under the release bars, and the A0 top, which passes every check there but ir. The
-  rebuilt B0 top's ECO and its sign-off run were still running when these figures were
-  written, so the B0 top's figures come from top-b0-eco-7, built on top-a0-route-8. Even
-  with every other check passing, the release bars fail the top of both revisions on the
-  ir row, which they do not admit as pending. The whole chain was estimated at about eight
-  hours on the machine of signoff-clean-1, as long as a working session, so it needs the
-  build cache kept between sessions.
+- Thin margins of the A0 top (signoff-clean-3): setup at SS is +0.4 ps at the lock-up latch
+  of chain 7, hold at FF +5.3 ps, and flat hold at FF +0.9 ps. The top's route does not
+  repeat exactly from machine to machine (+1.0 ps setup in signoff-clean-2).
+- `make signoff` ran in one piece from an empty build folder (signoff-clean-3, 06:41 to
+  10:31 UTC on this machine) and ended with exit 1, on the B0 top's record row alone.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
@@ -170,7 +167,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian packag
 | `make checks-sim` | the scan-shift simulation of every chain and the four-state simulation, at both levels |
 | `make own-checks-bank`, `make own-checks-top` | utilization, outline, channels, SLVT share and hold-buffer area, and at the top flat timing and skew across the hierarchy |
 | `make -j2 signoff` | both revisions of both levels: A0 to GDS and views, B0 by its ECO scripts, `signoff run` on all four configurations, and for each revision the own checks, flat timing and the scan-shift simulations, with the four-state simulations; each part's verdict lines go to `build/checks/verdicts`, and the target fails if any part fails or a run is partial (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make checks-cases`, `make own-checks-cases`, `make frozen-b0-cases`, `make ir-banks-cases` | the bad inputs on which each own check must fail |
+| `make checks-cases`, `make own-checks-cases`, `make frozen-b0-cases`, `make ir-banks-cases`, `make bank-grid-cases` | the bad inputs on which each own check must fail |
 | `make bank-b0`, `make top-b0` | revision B0 of each level by ECO on a copy of its routed A0 database, to GDS, timing reports and (bank) views |
 | `make kept-abstract-cases` | the bad input on which the B0 bank's kept abstract must fail |
 | `make signoff-b0`, `make frozen-b0`, `make own-checks-b0` | `signoff run` of both B0 configurations with the level and frozen checks and flat timing under B0's constraints, once the B0 databases exist |
