@@ -90,3 +90,8 @@ signoff-clean-2,vlsu_bank,clean-checkout make signoff continued (SIGNOFF PASS un
 signoff-clean-2,vlsu_bank_b0,clean-checkout make signoff continued (SIGNOFF PASS under the release bars),20.8,0.0,3.2,,0,7038,,46565
 signoff-clean-2,vlsu,clean-checkout make signoff continued after the transition mend (release bars: 29 passed; ir fails as a tool row),1.0,0.0,5.3,,0,10003,79.4,65585
 signoff-clean-2,vlsu_b0,clean-checkout make signoff continued: B0 top ECO on the rebuilt A0 top (flow timing; sign-off run not finished),15.1,0.0,4.0,,0,10105,,66522
+top-a0-grid-1,vlsu,M7 and M8 straps over the bank copies on the final routed top (sign-off ir 3.44% before; 1.34% VDD and 1.26% VSS in signoff-clean-3),1.0,0.0,5.3,,0,10003,79.4,65585
+signoff-clean-3,vlsu_bank,clean-checkout make signoff in one piece (SIGNOFF PASS under the release bars),26.4,0.0,4.6,,0,6933,56.5,45628
+signoff-clean-3,vlsu_bank_b0,clean-checkout make signoff in one piece (SIGNOFF PASS under the release bars),20.8,0.0,3.2,,0,7038,,46565
+signoff-clean-3,vlsu,clean-checkout make signoff in one piece (SIGNOFF PASS under the release bars; ir 1.34%),0.4,0.0,5.3,,0,10000,79.4,65565
+signoff-clean-3,vlsu_b0,clean-checkout make signoff in one piece (release bars: 30 passed; record failed on the old row and was written again),9.3,0.0,3.6,,0,10099,,66473
