@@ -141,3 +141,25 @@ session on the extracted wires::
 
 The B0 top keeps A0's grid, the new straps included, since it starts
 from a copy of A0's final database.
+
+B0 top's sign-off and the repeated release runs
+-----------------------------------------------
+
+Under the release bars in make's run (10:31 UTC)::
+
+    FAIL  record       19 of 20 items passed, 0 s
+            fail eco_changed_cells: 1572, recorded as 1668 (within 33.4)
+    SIGNOFF FAIL vlsu_b0 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The recorded row was top-b0-eco-7's, whose B0 top was built on an earlier
+A0 top. A run of its own with --record on this build (10:28 to 10:57)
+wrote the row again (commit 6ad48a3). ``make signoff-vlsu_b0`` and
+``make signoff-vlsu_bank`` were then run again under the release bars on
+the same build::
+
+    SIGNOFF PASS vlsu_b0: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vlsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So all four configurations give SIGNOFF PASS under the release bars on
+this build, and the release is commit 6ad48a3. make's own one-piece run
+ended with exit 1 on the B0 top's record row; its other parts passed.

@@ -20,10 +20,13 @@ moved to 9181b00 before any sign-off run; no stage input changed). Under the rel
   the top's grid over the banks, not from the analysis, and the two ir rows left the
   pending list. The bank's first run there found no lock folder; its lock check passed
   alone and in a second release run of the bank (see signoff-clean-3).
-- B0: SIGNOFF PASS at the bank. The B0 top passed every check but record, whose row came
-  from top-b0-eco-7, built on an earlier A0 top; the record was written again from this
-  build (commit 6ad48a3) and the B0 top's release run repeated (see signoff-clean-3 for
-  its verdict).
+- B0: SIGNOFF PASS at the bank and at the top. The B0 top's first run failed record alone,
+  whose row came from top-b0-eco-7, built on an earlier A0 top; the record was written
+  again from this build (commit 6ad48a3), and the release run repeated on the same build
+  gave SIGNOFF PASS vlsu_b0, 31 passed.
+- **Release 1.0** is commit 6ad48a3: all four configurations give SIGNOFF PASS under the
+  release bars on make's rebuild of signoff-clean-3. Later commits change only documents
+  and run records.
 - The own checks of both revisions pass: flat timing and skew across the hierarchy at SS
   and FF in func and scan, utilization, outline, channels, SLVT, hold cells, the frozen
   items of B0, the top's drop with each bank's current along its pins, and the scan-shift
@@ -96,9 +99,8 @@ Closed:
   straps every 5.4 um and M8 every 10.8 um over each bank copy on the final routed
   database (flow/vlsu/bank_grid.tcl, commit 62b90f1, run top-a0-grid-1), and stops on a
   signal shape by a new strap (`make bank-grid-cases`).
-- The top in B0: every check passes on make's rebuild, record aside, whose row came from an
-  earlier B0 top and was written again (commit 6ad48a3); see signoff-clean-3 for the
-  repeated release run.
+- The top in B0: SIGNOFF PASS under the release bars on make's rebuild (signoff-clean-3),
+  after its record was written again from that build (commit 6ad48a3).
 - The top's ECO stage under make from a clean checkout: the route of the changed nets alone
   left 24 router markers there, most of them on untouched nets among the address queues'
   crowded cells (top-a0-eco-1). The ECO now draws every signal net again from its guides,
@@ -121,8 +123,6 @@ Closed:
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
-- Release 1.0 is not named: the B0 top's repeated release run, after its record was
-  written again, is in signoff-clean-3 if it ended before this README was written.
 - The split of the skew budget: the bank's registers spread 56.1 ps and the top's 95.0 ps at
   SS (signoff-clean-3), against 50 ps each, although the whole meets its 100 ps. Each
   level's spread was missed by three or more different trees and stands in
@@ -136,7 +136,8 @@ Open:
   of chain 7, hold at FF +5.3 ps, and flat hold at FF +0.9 ps. The top's route does not
   repeat exactly from machine to machine (+1.0 ps setup in signoff-clean-2).
 - `make signoff` ran in one piece from an empty build folder (signoff-clean-3, 06:41 to
-  10:31 UTC on this machine) and ended with exit 1, on the B0 top's record row alone.
+  10:31 UTC on this machine) and ended with exit 1, on the B0 top's record row alone; the
+  B0 top's part and the A0 bank's part were run again alone afterwards and passed.
 - Mutant survivors: the draw leaves a line-store return hit of bank_sdata (extra SRAM reads
   that no output uses).
 
