@@ -115,7 +115,8 @@ base + n * stride for a strided one, with all arithmetic modulo 2^64. An element
 address has any bit of [63:48] set has a range error, and one whose address is not a
 multiple of its width has an align error. Both can apply to one element. An element with
 an error is inactive, reaches no bank, sets the operation's error flag and the matching
-ERR_STATUS bits.
+ERR_STATUS bits. Only active elements are checked, so a masked-off element, or one at or
+beyond vl, has no error.
 
 For example, a strided gather with base 0x1000, stride 8, width 3 and vl = 10 is three
 beats. Its elements are at 0x1000, 0x1008, up to 0x1048, and lanes 2 and 3 of the third
@@ -141,7 +142,8 @@ stays low while any of these holds:
   ceil(vl / 8) free groups of eight slots.
 
 A change of CTRL.ENABLE, of a tag's state or of the reorder buffer's free groups is seen by
-seq_ready one cycle later.
+seq_ready one cycle later. A tag is free from the end of the cycle in which its seq_done
+pulses.
 
 Completion outputs
 ~~~~~~~~~~~~~~~~~~
@@ -460,8 +462,8 @@ The port has no AxPROT. It handles one write and one read at a time, and a write
 can be in progress together. The write address and write data are taken independently, in
 either order or together, and neither is taken again until the write's response has been
 taken. A misaligned (addr[1:0] not 0) or unmapped address gets SLVERR, a read of it returns
-0 and a write does nothing. A read that is taken after a write's response has been given
-sees that write's effect.
+0 and a write does nothing. A read whose address is taken at an axi_clk edge at which the
+write's bvalid is already high, or later, sees that write's effect.
 
 Registers
 ~~~~~~~~~
@@ -506,19 +508,20 @@ does nothing and gets OKAY.
 
 CTRL.ENABLE (axi_clk domain, reset by axi_rst_n) lets the sequencer port take the first
 beat of a new operation. Clearing it stops no operation that has started. CTRL is written
-only when wstrb[0] is 1.
+only when wstrb[0] is 1. A write to CTRL takes effect at the axi_clk edge at which its
+bvalid rises.
 
 ERR_STATUS holds sticky bits in the core domain, reset by rst_n and kept through an AXI
 reset. RANGE and ALIGN are set by an element with that error, and CACHE by a response beat
 with rsp_err. Writing 1 to a bit with wstrb[0] set clears it.
 
-The clear is applied at the third rising edge of clk after the axi_clk edge that takes the
-later of the write's address and data transfers. In an otherwise idle block, an element's
-RANGE or ALIGN error sets its bit at the fourth rising edge of clk after the edge that takes
-its beat. A set wins over a clear at the same edge, so an error whose beat is taken one clk
-cycle before that axi_clk edge, or later, is kept, and one taken two or more cycles before
-it is cleared. The CACHE bit's timing depends on the line store's read arbitration and is
-not given.
+A clear of ERR_STATUS, PERF_VLAT or PERF_HOLDS is applied at the third rising edge of clk
+after the axi_clk edge that takes the later of the write's address and data transfers. In
+an otherwise idle block, an element's RANGE or ALIGN error sets its bit at the fourth
+rising edge of clk after the edge that takes its beat. A set wins over a clear at the same
+edge, so an error whose beat is taken one clk cycle before that axi_clk edge, or later, is
+kept, and one taken two or more cycles before it is cleared. The CACHE bit's timing depends
+on the line store's read arbitration and is not given.
 
 PERF_VLAT and PERF_HOLDS live in the core domain, are reset by rst_n and are kept through an
 AXI reset. A write to either with any strobe set clears it. PERF_VLAT holds the largest
@@ -577,7 +580,7 @@ Clocks, resets and scan
      - clk
      - chain i output on bit i
 
-Each chain runs through the top's segment and then through banks 0 to 3 in series.
+Each chain runs through banks 0 to 3 in series and then through the top's segment.
 
 Resets
 ~~~~~~
@@ -610,7 +613,8 @@ block then holds 8 request credits on each cache port and expects the cache to h
 response credits.
 
 An AXI reset (axi_rst_n low) returns CTRL to 0x00000001 at the third rising edge of axi_clk
-that samples axi_rst_n low. While the AXI domain is in reset,
+that samples axi_rst_n low. The AXI domain leaves reset at the third rising edge of axi_clk
+after axi_rst_n rises. While the AXI domain is in reset,
 s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid are 0, and a
 transfer in progress is abandoned. A write whose response had not been given may or may
 not have taken effect. The core domain carries on. Operations in flight are unaffected,
@@ -706,11 +710,11 @@ between top and bank is derived in the specification, under Budgets.
    * - scan_in
      - in
      - 8
-     - chain inputs, from the top's segment or the bank to the north
+     - chain inputs, from the scan_in port or the bank to the north
    * - scan_out
      - out
      - 8
-     - chain outputs, to the bank to the south or the top's scan_out
+     - chain outputs, to the bank to the south or the top's segment
    * - in_valid
      - in
      - 2

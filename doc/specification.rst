@@ -89,14 +89,16 @@ gather is given eight consecutive groups, say 10 to 17. Element n then owns reor
 80 + n. The later beats of an operation can be taken in consecutive cycles.
 
 vlsu_agen forms the addresses (base + index for indexed operations, base + n x stride for
-strided ones) in two register stages, checks each against the 48-bit range and the alignment
-of its width, and writes the active elements into the issue queue of their bank, up to
-four a cycle. A beat is written only when each queue has room for the elements that the
-beat actually sends it, and a beat that does not fit waits and stops the beats behind it. A
-masked-off or faulty element goes to no bank. It is counted as inactive in completion
-tracking at once, and its reorder lane is marked at once without an SRAM write. After the
-last beat, one end marker with the tag is written into each of the four queues. It tells
-each bank that the instruction has no more elements for it.
+strided ones) in two register stages, checks each against the 48-bit range and the
+alignment of its width, and writes the active elements into the issue queue of their bank,
+up to four a cycle. Each queue holds eight items, elements or end markers, with at most two
+elements from any one sequencer lane. A beat is written only when each queue has room for
+the elements that the beat sends it, in all and in each lane, and a beat that does not fit
+waits and stops the beats behind it. A masked-off or faulty element goes to no bank. It is
+counted as inactive in completion tracking at once, and its reorder lane is marked at once
+without an SRAM write. After the last beat, one end marker with the tag is written into
+each of the four queues. It tells each bank that the instruction has no more elements for
+it.
 
 Dispatch and crossbar
 ~~~~~~~~~~~~~~~~~~~~~
@@ -983,8 +985,9 @@ which then holds:
      - 0
      - 0
 
-The queue peaks at six of its eight items, so a fit check that counts the beat's actual
-elements for each bank passes for each beat.
+The queue peaks at six of its eight items, with at most two elements in any lane, so a fit
+check that counts the beat's actual elements for each bank and each lane passes for each
+beat.
 
 The retire figure counts the cycles from the first to the last register-file transfer of a
 64-element gather, with rf_ready held high from the moment all its elements are in the

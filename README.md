@@ -118,7 +118,9 @@ Closed:
   75dfdbb); the top's A0 ECO readies its tree's one slow trunk net for 120 ps (5c23d61).
 - The hand-off sets of both revisions: `make handoff-a0` (25 files, from bank-a0-route-10
   and top-a0-route-8) and `make handoff-b0` (27 files, from bank-b0-eco-6 and top-b0-eco-7).
-  They have not been collected again from the rebuild of signoff-clean-3.
+  They hold the bank's abstract and timing views but no abstract or timing model of the
+  top level, which is not built, so the chip times the block from its netlists, parasitics
+  and constraints. They have not been collected again from the rebuild of signoff-clean-3.
 - Placement pictures of both levels with units and macros marked (`make pictures`).
 - The project's own checks, each seen to fail on a bad input.
 
